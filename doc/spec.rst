@@ -540,8 +540,8 @@ The outline was fixed at the freeze from the scan-inserted netlist:
    * - Die (1.08 um margin on each side)
      - 208.548 x 167.400 um, 34,911 um2
 
-The die area is held as a goal of the sign-off configuration
-(``die_area_um2`` at most 34,911 um2). The core height rounds up to whole row
+The die area is held as a goal of the sign-off limits (``die_area_um2`` at
+most 34,911 um2). The core height rounds up to whole row
 pairs, so width over height comes to 1.249 rather than 1.25.
 
 Power grid and IR drop

@@ -100,3 +100,8 @@ min = 500
 [[goal]]
 figure = "bench_max_first_burst_cycles"
 max = 16
+
+# Outline fixed at RTL freeze from the 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 34911

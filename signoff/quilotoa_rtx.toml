@@ -124,9 +124,3 @@ reason = "request and acknowledge toggles of the ring handshake, and the core-re
 scheme = "qualified"
 from = ["u_ring_node.request_cmd", "u_ring_node.request_snap", "u_ring_node.request_lane", "u_ring_node.u_core.snapshot"]
 reason = "command and snapshot words are held while the request and acknowledge toggles differ, and are captured on the synchronized toggle"
-
-# Outline fixed at RTL freeze: 208.548 x 167.400 um die around a 206.388 x
-# 165.240 um core
-[[goal]]
-figure = "die_area_um2"
-max = 34911
