@@ -15,6 +15,16 @@ and the SRAMs 0.54 um apart. The run took 27 minutes.
 Verdict
 -------
 
+The run's printed verdict and its logs folder were not kept, so the whole
+verdict can't be given here. The lines below are the ones copied from it at
+the time, in the order in which they were copied. The verdict's summary line
+counts 29 checks that passed, and the lines of the other 20 (lock, rebuilt,
+size, structure, design, placement, equiv, grid, rtl, electrical, parasitics,
+corners, coverage, power, macros, exceptions, constrained, sdc, routing and
+goals) are missing. The figures that the run recorded are in ``runs/signoff.csv`` as
+it was committed with this record, and the records of the later whole runs
+give every line.
+
 ::
 
    PASS  bench        16 of 16 items passed
