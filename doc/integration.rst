@@ -1,0 +1,832 @@
+Quilotoa-RTX integration
+========================
+
+Quilotoa-RTX (``quilotoa_rtx``) is a flat ASAP7 block of about 75,000 placed
+instances with four lanes and eight SRAMs. It runs on the 850 MHz core clock
+``clk`` and on the 100 MHz register-ring clock ``ring_clk``, and it carries 16
+scan chains. It takes NACK records and trim notices on its west edge and
+sends retransmit bursts and window updates from its east edge, and you reach
+its registers over the ring on its south edge. The ports and the record
+formats are given in the Quilotoa-RTX interface, and this guide adds what you
+need to place, feed, clock and test the block in the NIC top level.
+
+Unless a figure names another run, it comes from the whole sign-off run
+``signoff_second`` (commit 568d1ec), which gave SIGNOFF PASS. The clock
+figures were measured again on the routed database of that run, as the
+section on clocks describes. Figures that rest on the SRAMs' typical-only
+views are estimates and are marked so.
+
+Outline
+-------
+
+The block is a rectangle with its origin at the lower-left corner of the die.
+All coordinates below are in micrometres from that origin, with the block
+placed in orientation N (R0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 208.548 x 167.400 um, 34,911 um2, from (0, 0) to (208.548, 167.400)
+   * - Core
+     - 206.388 x 165.240 um, from (1.080, 1.080) to (207.468, 166.320)
+   * - Rows
+     - 0.270 um high on the ``asap7sc7p5t`` site (0.054 um), 612 from the
+       bottom to the top of the core, cut around the SRAMs
+   * - SRAMs
+     - Four columns against the north core edge, each a ``fakeram_256x128``
+       list SRAM above a ``fakeram_256x64`` state SRAM
+   * - South strip
+     - The rows below the SRAM columns, with the ring node, the test logic
+       and the clock entry
+
+The outline was frozen at the RTL freeze from the scan-inserted netlist at a
+starting utilization of 52%. The Quilotoa-RTX specification derives it
+(Floorplan, and RTL freeze).
+
+Pins
+----
+
+Signal pins lie on three edges, and the north edge has none. Pins on the west
+and east edges are M4 rectangles of 0.084 x 0.024 um, and pins on the south
+edge are M5 rectangles of 0.024 x 0.084 um. Each touches the die edge and
+sits on a routing track, at least two tracks (0.096 um) from its neighbour.
+
+The pin placer put the buses in the order that gave the shortest wires, so
+no bus is in bit order, and the NACK and trim pins are interleaved on the
+west edge, as are the burst and window pins on the east edge. Only ``clk``
+was placed by hand, at the centre of the south edge. Take each pin's
+location from the abstract LEF rather than assuming an order. The table gives
+the span of each bus, read from the final DEF of ``signoff_second``, as the
+coordinate along its edge (y on the west and east edges, x on the south
+edge).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 8 24 30
+
+   * - Port
+     - Pins
+     - Edge
+     - Layer
+     - Span (um)
+     - Order
+   * - ``nack_data[95:0]``
+     - 96
+     - west
+     - M4
+     - y 46.620 to 61.212
+     - by the placer
+   * - ``nack_valid``, ``nack_ready``
+     - 2
+     - west
+     - M4
+     - y 56.892, 56.796
+     -
+   * - ``trim_data[47:0]``
+     - 48
+     - west
+     - M4
+     - y 52.380 to 58.716
+     - by the placer, among the NACK pins
+   * - ``trim_valid``, ``trim_ready``
+     - 2
+     - west
+     - M4
+     - y 57.660, 57.468
+     -
+   * - ``burst_data[63:0]``
+     - 64
+     - east
+     - M4
+     - y 38.172 to 83.100
+     - by the placer
+   * - ``burst_valid``, ``burst_ready``
+     - 2
+     - east
+     - M4
+     - y 70.812, 71.100
+     -
+   * - ``window_data[47:0]``
+     - 48
+     - east
+     - M4
+     - y 34.332 to 135.804
+     - by the placer, around the burst pins
+   * - ``window_valid``, ``window_ready``
+     - 2
+     - east
+     - M4
+     - y 64.380, 64.476
+     -
+   * - ``scan_in[15:0]``
+     - 16
+     - south
+     - M5
+     - x 0.732 to 1.020 (bits 0, 10 to 12) and 206.748 to 207.804 (the
+       others)
+     - by the placer
+   * - ``ring_in_data[7:0]``, ``ring_clk``
+     - 9
+     - south
+     - M5
+     - x 29.052 to 31.068, ``ring_clk`` at 30.012
+     - by the placer, ``ring_clk`` among the data pins
+   * - ``ring_in_valid``
+     - 1
+     - south
+     - M5
+     - x 31.644
+     -
+   * - ``ring_out_data[7:0]``
+     - 8
+     - south
+     - M5
+     - x 32.220 to 33.084
+     - by the placer
+   * - ``ring_out_valid``, ``ring_rst_n``
+     - 2
+     - south
+     - M5
+     - x 33.468, 33.852
+     -
+   * - ``test_mode``, ``rst_n``
+     - 2
+     - south
+     - M5
+     - x 34.812, 34.908
+     -
+   * - ``scan_en``
+     - 1
+     - south
+     - M5
+     - x 97.404
+     -
+   * - ``clk``
+     - 1
+     - south
+     - M5
+     - x 104.268, fixed at the centre
+     -
+   * - ``scan_out[15:0]``
+     - 16
+     - south
+     - M5
+     - x 106.332 to 130.044
+     - by the placer
+
+That makes 148 pins on the west edge, 116 on the east edge and 56 on the
+south edge. Note that the scan inputs sit in the two corners of the south
+edge, away from the chains they feed, because the pins were placed while the
+chains were not yet stitched. Their paths are timed and meet their budgets,
+but you must reach both corners with the scan inputs.
+
+Power grid and bumps
+--------------------
+
+The block is fed from bumps on a 50 um grid, VDD and VSS alternating in a
+checkerboard. With the block at N, the bump centres lie at 25 + 50i um from
+the die origin in both directions, which gives four bump columns and three
+rows on this outline. Each bump lands on a 16 um pad over the block's M9
+straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bump row (y)
+     - x = 25
+     - x = 75
+     - x = 125
+     - x = 175
+   * - 125 um
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 75 um
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 25 um
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+The block's own grid above M7 is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch per net
+     - Strap centres
+   * - M9
+     - vertical
+     - 1.6 um
+     - 6.25 um
+     - VDD at x = 4.688 + 6.25k (33 straps), VSS at x = 7.813 + 6.25k
+       (32 straps), each from y = 1.071 to 166.329
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 6.25 um
+     - VDD at y = 4.688 + 6.25k (26 straps), VSS at y = 7.813 + 6.25k
+       (26 straps), each from x = 1.808 to 207.552
+
+The M9 straps are the block's VDD and VSS pins in the abstract. A VDD strap
+sits 1.562 um left of every bump column, so every pad covers two straps of
+its own net (at x - 1.562 and x + 4.688 for a VDD bump, x - 4.688 and
+x + 1.562 for a VSS bump). Below M8 the grid carries M7 straps (0.544 um at
+10.8 um), M6 and M5 straps (at 5.4 um), the M1 and M2 rails, and M5 straps
+over the SRAMs' M4 supply pins. The Quilotoa-RTX specification gives the
+reasons (Power grid and IR drop).
+
+The drop analysis fed each net only at the feed points that the power grid
+stage writes into the sign-off settings. Each bump gives four points, at
+y - 6, y - 2, y + 2 and y + 6 um, on each of the two straps of its net under
+the pad, so 8 points a bump and 48 a net. Your top must therefore provide
+these twelve bumps with the nets in the table, over a block placed at N with
+its origin 25 um from the nearest bump centre in x and in y. A flipped or rotated placement, or a bump grid at
+another offset, swaps or moves the nets under the pads, and the drop must
+then be analysed again with the new feed points.
+
+The block routes signals on M2 to M7 (the clock on M4 to M7), and M8 and M9
+carry the supply grid alone. The abstract obstructs every layer from M1 to
+M9 over the whole outline, so you must not route over the block on any of
+them. Your connection to the block's supplies is through the bumps, or
+through the M9 pins.
+
+Clocks
+------
+
+Both clock pins are on the south edge on M5, ``clk`` at x = 104.268 um and
+``ring_clk`` at x = 30.012 um. Each drives its own tree, which the clock
+tree stage balanced over the registers and the eight SRAM clock pins (each
+SRAM has a buffer of its own at leaf depth). The registers on port paths sit
+on branches balanced to the same arrival as the rest.
+
+Port budgets count from the mean clock arrival at the block's registers, so
+you should clock the transmit scheduler, the receive pipeline and the window
+controller at the same insertion delay as the block's port registers. The
+figures below are measured from the clock pin, without the analysis derates.
+
+.. list-table:: Clock tree of ``clk``
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Source
+   * - Insertion delay, latest sink
+     - 243.0 ps
+     - 183.3 ps
+     - 149.8 ps
+     - ``check-clock``
+   * - Earliest sink
+     - 210.9 ps
+     - 156.5 ps
+     - 125.0 ps
+     - ``check-clock``
+   * - Skew over 11,255 register and SRAM clock pins
+     - 32.1 ps
+     - 26.8 ps
+     - 24.7 ps
+     - ``check-clock``
+   * - Mean arrival, every sink
+     - 223.1 ps
+     - 165.4 ps
+     - 133.6 ps
+     - ``check-clock``
+   * - Mean arrival, 414 port registers
+     - 224.0 ps
+     - 165.5 ps
+     - 133.4 ps
+     - OpenSTA, below
+   * - Farthest port register from the mean of every sink
+     - 9.2 ps
+     - 6.8 ps
+     - 7.5 ps
+     - ``check-clock``
+
+The limits are 350 ps of insertion delay and 80 ps of skew at every corner,
+and 59 ps (5% of the period) between a port register and the mean. The
+``check-clock`` figures come from ``make check-clock
+CHECKS_DIR=build/checks_clock`` on the routed database of ``signoff_second``.
+The sign-off report of the same run gives a mean clock arrival of 214.4 ps at
+SS, 159.7 ps at TT and 129.6 ps at FF, and port registers at most 10.6 ps
+from it. The sign-off extracts the routed database again with settings of
+its own and counts its own set of port registers (442), so its figures differ
+from the check's by up to 9 ps. The check's figures are taken on the SPEF
+that you receive, and are the ones your timing at the top will reproduce.
+
+The port registers of each interface, and the mean of their clock arrival,
+are:
+
+.. list-table:: Clock arrival at the port registers
+   :header-rows: 1
+   :widths: 28 12 20 20 20
+
+   * - Interface
+     - Registers
+     - SS, mean (range)
+     - TT, mean (range)
+     - FF, mean (range)
+   * - NACK records
+     - 197
+     - 224.8 (215.0 to 226.9) ps
+     - 165.2 (158.7 to 166.9) ps
+     - 132.5 (127.3 to 134.0) ps
+   * - Trim notices
+     - 101
+     - 226.4 (215.1 to 229.5) ps
+     - 168.3 (158.7 to 170.7) ps
+     - 136.5 (127.3 to 139.9) ps
+   * - Bursts
+     - 66
+     - 219.9 (214.0 to 226.6) ps
+     - 164.2 (159.4 to 169.1) ps
+     - 133.4 (129.7 to 137.4) ps
+   * - Window updates
+     - 50
+     - 221.0 (217.1 to 226.2) ps
+     - 162.6 (158.6 to 166.4) ps
+     - 130.3 (126.1 to 133.7) ps
+   * - Register ring (``ring_clk``)
+     - 101
+     - 128.5 (127.5 to 131.7) ps
+     - 94.5 (93.5 to 97.4) ps
+     - 75.2 (73.6 to 77.5) ps
+
+The four core interfaces hold the 414 port registers of ``check-clock``
+between them.
+
+The check does not print the mean arrival of the port registers alone, so it
+was measured with OpenSTA inside OpenROAD in the way the check times the
+tree. An OpenROAD session reads the kit's LEFs, the TT cell Liberty and the
+SRAMs' Liberty, the final DEF and the final TT SPEF, and then the functional
+constraints with the tree taken as built. It sets the clocks propagated and
+removes the derates. For each interface it collects the registers that the
+input ports reach (``get_fanout -endpoints_only -only_cells``) and those that
+drive the output ports (``get_fanin -startpoints_only -only_cells``), leaves
+out clock gates, and averages ``arrival_max_rise`` over their clock pins. The
+SS and FF arrivals of the same pins were read from the arrivals that
+``check-clock`` prints for every sink in its session for that corner. At TT
+the two agree to within 0.05 ps on every pin.
+
+The ring clock's tree is small: 427 sinks, 131.8 ps of insertion delay at SS
+(97.5 ps at TT, 78.2 ps at FF) and 5.3 ps of skew, from ``check-clock``. Its
+mean arrival is 129.4 ps at SS, 95.1 ps at TT and 75.8 ps at FF.
+
+The timing models carry the insertion delay of both clocks as clock tree path
+tables, indexed by the slew at the clock pin, so your timing at the top sees
+it without the block's SPEF.
+
+The ring clock is asynchronous to ``clk`` and needs no phase or frequency
+relation to it. The only signals that cross are a request and an acknowledge
+toggle, the core-ready flag and the reset copies, each through a two-stage
+synchronizer, and the command and snapshot words, which are held while the
+toggles differ. ``ring_clk`` runs at 100 MHz in both modes.
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are active
+low and asynchronous at the pin. Each is synchronized into its own domain by
+a two-stage synchronizer that asserts at once and releases on its own clock,
+and the registers use the synchronized reset synchronously. Both clocks must
+therefore run while their resets are asserted, and each pin must stay low for
+at least two cycles of its own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Port
+     - While ``rst_n`` is asserted
+     - While ``ring_rst_n`` is asserted
+   * - ``nack_ready``, ``trim_ready``
+     - Low from the first ``clk`` edge, and until the clearing sweep ends
+     - Unaffected
+   * - ``burst_valid``, ``window_valid``
+     - Low from the first ``clk`` edge, and until the clearing sweep ends
+     - Unaffected, records and bursts keep flowing
+   * - ``burst_data``, ``window_data``
+     - Not reset, so they hold their last value (unknown after power-up)
+       while their valid is low
+     - Unaffected
+   * - ``nack_*``, ``trim_*``, ``burst_ready``, ``window_ready`` inputs
+     - Ignored, because the readies are low and nothing is sent
+     - Taken as usual
+   * - ``ring_out_valid``, ``ring_out_data``
+     - Frames keep passing, and core accesses return status 1 (core not
+       ready) until the sweep ends
+     - Low and 0 from the first ``ring_clk`` edge
+   * - ``ring_in_*``
+     - Taken as usual
+     - Ignored, and a frame cut by the reset is lost
+
+A reset of either domain also clears both ends of the toggle handshake, so a
+command or snapshot in flight is dropped. A core reset keeps CMD_BASE,
+CMD_NEXT and the last snapshot in the ring registers, and a ring reset keeps
+every slot, queue and counter of the core.
+
+The two resets can be asserted and released in any order. After ``rst_n``
+rises, the synchronizer releases the core on the second ``clk`` edge, every
+lane then clears its 256 rows, and ``nack_ready`` and ``trim_ready`` rise
+together. The bench measured 260 ``clk`` cycles from the rise of ``rst_n`` to
+the rise of both readies in every core reset of ``signoff_second``. Software
+sees the end of the sweep as STATUS bit 0. After ``ring_rst_n`` rises, the
+node takes its first byte at the third rising edge of ``ring_clk`` when the
+pin rises a setup time ahead of an edge, and you must allow one edge more
+(the fourth) for the synchronizer. ``test_mode`` must be low in the
+functional mode, because it holds both synchronized resets inactive.
+
+Register ring
+-------------
+
+The ring is a byte-wide daisy chain on ``ring_clk`` (``ring_in_valid``,
+``ring_in_data[7:0]`` in, ``ring_out_valid``, ``ring_out_data[7:0]`` out,
+both timed against ``ring_clk`` with 4.0 ns outside the block). The node
+registers each byte and passes it on one cycle later. A frame is seven bytes
+with valid high on every byte, and frames may follow each other without a gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Contents
+   * - 0
+     - Header: op in bits 7:6 (1 read, 2 write, 3 completed, 0 empty) and hop
+       count in bits 5:0
+   * - 1
+     - Register address
+   * - 2
+     - Status, 0 on the way to the target and filled in by it (0 done, 1 core
+       not ready, 2 busy, 3 no such register or a write to a read-only one)
+   * - 3 to 6
+     - Data, least significant byte first
+
+A node that receives a read or write with a hop count above 0 decrements it
+and passes the frame on, and the node that receives it at 0 is the target.
+The frame, the registers (ID reads 0x51525458) and the counters are
+specified in the Quilotoa-RTX interface (Register ring).
+
+Scan and test
+-------------
+
+Every register is a scan flop except the eight flops of the four reset
+synchronizers, and the SRAMs are not on the chains. The chains were stitched
+by location after the first global placement, so each covers one region of
+the core. Chains 0 to 14 hold the ``clk`` registers and chain 15 holds the
+``ring_clk`` registers, and no chain mixes the two clocks. The lengths below
+were traced in the final netlist by ``make check-scan-shift``.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Inversions
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - ``clk``
+     - 749
+     - 759
+     - inverted
+   * - 1
+     - ``clk``
+     - 750
+     - 756
+     - true
+   * - 2
+     - ``clk``
+     - 749
+     - 759
+     - inverted
+   * - 3
+     - ``clk``
+     - 750
+     - 762
+     - true
+   * - 4
+     - ``clk``
+     - 749
+     - 761
+     - inverted
+   * - 5
+     - ``clk``
+     - 750
+     - 766
+     - true
+   * - 6
+     - ``clk``
+     - 749
+     - 763
+     - inverted
+   * - 7
+     - ``clk``
+     - 750
+     - 762
+     - true
+   * - 8
+     - ``clk``
+     - 749
+     - 771
+     - inverted
+   * - 9
+     - ``clk``
+     - 750
+     - 768
+     - true
+   * - 10
+     - ``clk``
+     - 749
+     - 775
+     - inverted
+   * - 11
+     - ``clk``
+     - 750
+     - 776
+     - true
+   * - 12
+     - ``clk``
+     - 749
+     - 767
+     - inverted
+   * - 13
+     - ``clk``
+     - 750
+     - 766
+     - true
+   * - 14
+     - ``clk``
+     - 750
+     - 772
+     - true
+   * - 15
+     - ``ring_clk``
+     - 423
+     - 427
+     - inverted
+
+ASAP7's scan flop has only an inverted output, so every stage inverts. A
+chain delivers its input inverted when it holds an odd number of inversions,
+and your pattern tools must account for it.
+
+To shift, you hold ``scan_en`` and ``test_mode`` high and run both clocks at
+100 MHz. ``scan_en`` selects the scan input of every flop and opens every
+clock gate through its test enable. ``test_mode`` holds both synchronized
+resets inactive, so the reset pins reach no register. Both clocks stay
+asynchronous, and each chain sees only its own clock. The scan ports are
+timed against their own chain's clock with 4.0 ns outside the block at
+10 ns. ``scan_en`` and ``test_mode`` are constants in both modes, so no
+path from them is signed off. The layout built the ``scan_en`` buffer tree
+for a capture edge at the core period.
+
+Views
+-----
+
+You receive the views in ``build/quilotoa_rtx/handoff/``, which ``make
+handoff`` fills from the final database, with a manifest of their SHA-256
+sums. All come from the routed database of ``signoff_second``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - How it was made
+   * - ``views/quilotoa_rtx.lef``
+     - Abstract of the final database, with the pins and the M9 supply
+       straps as pins and every layer from M1 to M9 obstructed over the
+       outline
+   * - ``views/quilotoa_rtx_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing model of the functional mode, one corner in each session
+       (SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C), from that corner's
+       Liberty, the final SPEF and the functional constraints without their
+       ``set_driving_cell`` lines, with the clocks propagated. The driving
+       cell is left out because the model would otherwise count it into
+       every input arc. Loading several corners in one session gave the fast
+       model the slow clock-to-output, so each corner has a session of its
+       own.
+   * - ``views/quilotoa_rtx.v``
+     - Final netlist, with the scan chains stitched and the clock trees
+       built
+   * - ``views/quilotoa_rtx_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - Parasitics of the routed design. The kit has one set of extraction
+       rules, so the three files are the same.
+   * - ``6_final.gds``
+     - Layout merged from the final DEF and the standard cells' own layouts.
+       The SRAMs have no layout in the kit and stay empty cells, which you
+       must replace with the memory layouts.
+   * - ``views/quilotoa_rtx_func.sdc``, ``views/quilotoa_rtx_shift.sdc``
+     - Constraints of the two modes, written with the tree built and the
+       clocks propagated, so that the port delays refer to a register pin at
+       the mean clock arrival
+
+The timing models hold the functional mode only. To time the shift mode at
+the top, use the netlist and SPEF with the shift constraints.
+
+Both modes share the structure below and differ in their periods and case
+analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - 1.176 ns
+     - 10 ns
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+   * - Uncertainty, both clocks
+     - Setup 35 ps, hold 8 ps
+     - Setup 35 ps, hold 8 ps
+   * - Derates
+     - Cells and nets 0.95 early and 1.05 late, SRAMs 0.90 and 1.10 with
+       their setup checks at 1.10
+     - The same
+   * - Case analysis
+     - ``scan_en`` 0, ``test_mode`` 0
+     - ``scan_en`` 1, ``test_mode`` 1
+   * - Drivers and loads
+     - ``BUFx2_ASAP7_75t_R`` on every input, 5 fF on every output
+     - The same
+
+The SRAMs get twice the cells' derate because their views are typical only.
+Their hold checks are left as characterized, because an early derate there
+would relax them.
+
+Each port budget is the delay outside the block, counted from the register
+pin at the mean clock arrival. The minimum is 0 for every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 21 21
+
+   * - Ports
+     - Clock
+     - ``func``, max
+     - ``shift``, max
+   * - ``nack_valid``, ``nack_data`` in, ``nack_ready`` out
+     - ``clk``
+     - 590 ps
+     - 590 ps
+   * - ``trim_valid``, ``trim_data`` in, ``trim_ready`` out
+     - ``clk``
+     - 530 ps
+     - 530 ps
+   * - ``burst_ready`` in, ``burst_valid``, ``burst_data`` out
+     - ``clk``
+     - 470 ps
+     - 470 ps
+   * - ``window_ready`` in, ``window_valid``, ``window_data`` out
+     - ``clk``
+     - 530 ps
+     - 530 ps
+   * - ``ring_in_*`` in, ``ring_out_*`` out
+     - ``ring_clk``
+     - 4.0 ns
+     - 4.0 ns
+   * - ``scan_in[14:0]`` in, ``scan_out[14:0]`` out
+     - ``clk``
+     - 470.4 ps (40% of the period)
+     - 4.0 ns
+   * - ``scan_in[15]`` in, ``scan_out[15]`` out
+     - ``ring_clk``
+     - 4.0 ns
+     - 4.0 ns
+
+The inside of each budget is the period less the outside delay and the setup
+uncertainty, so a burst gets 1.176 - 0.470 - 0.035 = 0.67 ns inside the block.
+The ready inputs are the tightest paths at the ports, because each is the
+load enable of its stream's output register. The Quilotoa-RTX specification
+gives the split of each interface (Timing).
+
+The constraints hold three exceptions, each in both modes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Paths
+     - Exception
+     - Reason
+   * - ``clk`` to ``ring_clk`` and ``ring_clk`` to ``clk``
+     - Maximum delay of 1.176 ns without clock latency, no hold check
+     - Every crossing is a bit synchronizer or held data that a synchronized
+       toggle qualifies. The bound makes held data settle before the toggle
+       that follows it, and hold has no meaning between unrelated edges.
+   * - From ``rst_n`` and ``ring_rst_n``
+     - Maximum delay of 1.176 ns without clock latency, no hold check
+     - Both pins are asynchronous and reach only the asynchronous clears of
+       the reset synchronizers.
+
+There are no multicycle paths and no other false paths.
+
+Power and IR drop
+-----------------
+
+The figures below come from the record of ``signoff_second`` (commit
+568d1ec), at TT. Both workloads are measured over the
+window that the bench prints, from the point where the lists and queues have
+filled to the end of the offered traffic (4,116 ns for the virus). The virus
+runs every lane inserting and draining back to back with every SRAM accessed
+each cycle and the ring shifting, and the sustained workload carries
+1,000 loss events and 562 bursts every 1,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Virus
+     - Sustained
+     - Source
+   * - Power, SRAMs included
+     - 61.1 mW
+     - 31.4 mW
+     - sign-off power, ``check-ir-sustained``
+   * - SRAMs (estimate)
+     - 38.8 mW
+     - 15.0 mW
+     - the same
+   * - Standard cells
+     - 22.3 mW (clock 4.1, registers 8.4, logic 9.8)
+     - 16.4 mW
+     - the same
+   * - Standard cells, from the RTL activity
+     - 25.44 mW
+     - 16.37 mW
+     - ``check-power-ratio`` (ratio 1.554, at least 1.25)
+   * - Static drop, VDD
+     - 1.13% (7.9 mV)
+     - 0.87% (6.1 mV)
+     - sign-off ir, ``check-ir-sustained``
+   * - Static drop, VSS
+     - 1.02% (7.2 mV)
+     -
+     - sign-off ir
+
+The limit is a static drop of 2.5% per rail at the virus power, which is 3%
+at 1.2 times that power. The worst VDD drop lies at the clock buffer of lane
+1's list SRAM (85.0, 166.1 um), under the north edge, and the worst VSS drop
+near (124.1, 132.3 um). The sign-off and the project's power check take the
+activity in different ways (the check sets the RTL registers' activity on the
+netlist and propagates it through the logic), so their standard-cell figures
+differ.
+
+.. figure:: ir_virus.png
+   :width: 400
+   :alt: Static drop of the virus workload
+
+   Static drop of the virus workload.
+
+.. figure:: ir_sustained.png
+   :width: 400
+   :alt: Static drop of the sustained workload
+
+   Static drop of the sustained workload.
+
+Estimates and gaps
+------------------
+
+The following figures rest on estimates:
+
+- The SRAMs come with a typical Liberty view only, which every corner uses.
+  Paths through them (the read cycle after the SRAM clock-to-output, about
+  218 ps plus 10%), their clock pin arrivals and their power are estimates,
+  which the derates above only partly cover.
+- The SRAM power counts a stated access power of 3.0 mW for each list SRAM
+  and 1.8 mW for each state SRAM at full access rate, 19.2 mW for the eight.
+  The power that the SRAMs' Liberty gives comes on top of it, which is why
+  the virus figure reaches 38.8 mW, so the SRAM power and the drop near the
+  SRAMs are likely counted high.
+- Activity comes from simulation without cell delays, so glitch power is left
+  out.
+
+The following were not checked:
+
+- The kit has no LVS deck. The sign-off traced the metal and vias to the
+  cells' pins instead.
+- The kit has no antenna rules, so no antenna check was made.
+- The kit has one set of extraction rules, so every corner uses the same
+  parasitics, and the SS and FF timing carries no RC corner.
+- The SRAMs have no layout, so the GDS and its DRC stop at their LEF pins.
+- ``scan_en`` and ``test_mode`` are constants in both modes, so no path from
+  them, and no capture at the core period, is signed off.
+- The SPEF that you receive is the layout's own extraction. The sign-off
+  extracted the routed database again with settings of its own, and its slack
+  and clock figures rest on that extraction.
