@@ -179,9 +179,10 @@ edge).
 
 That makes 148 pins on the west edge, 116 on the east edge and 56 on the
 south edge. Note that the scan inputs sit in the two corners of the south
-edge, away from the chains they feed, because the pins were placed while the
-chains were not yet stitched. Their paths are timed and meet their budgets,
-but you must reach both corners with the scan inputs.
+edge, away from the chains they feed. They had no load when the pins were
+placed, because the chains are stitched after placement. Their paths are
+timed and meet their budgets, but you must reach both corners with the scan
+inputs.
 
 Power grid and bumps
 --------------------
@@ -189,8 +190,7 @@ Power grid and bumps
 The block is fed from bumps on a 50 um grid, VDD and VSS alternating in a
 checkerboard. With the block at N, the bump centres lie at 25 + 50i um from
 the die origin in both directions, which gives four bump columns and three
-rows on this outline. Each bump lands on a 16 um pad over the block's M9
-straps.
+rows on this outline. The analysis takes a 16 um landing pad for each bump.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +216,7 @@ straps.
      - VDD
      - VSS
 
-The block's own grid above M7 is:
+Above M7 the block's grid is:
 
 .. list-table::
    :header-rows: 1
@@ -240,35 +240,36 @@ The block's own grid above M7 is:
        (26 straps), each from x = 1.808 to 207.552
 
 The M9 straps are the block's VDD and VSS pins in the abstract. A VDD strap
-sits 1.562 um left of every bump column, so every pad covers two straps of
-its own net (at x - 1.562 and x + 4.688 for a VDD bump, x - 4.688 and
+sits 1.562 um left of each bump column, so a pad covers two straps of its
+net (at x - 1.562 and x + 4.688 for a VDD bump, x - 4.688 and
 x + 1.562 for a VSS bump). Below M8 the grid carries M7 straps (0.544 um at
 10.8 um), M6 and M5 straps (at 5.4 um), the M1 and M2 rails, and M5 straps
 over the SRAMs' M4 supply pins. The Quilotoa-RTX specification gives the
 reasons (Power grid and IR drop).
 
 The drop analysis fed each net only at the feed points that the power grid
-stage writes into the sign-off settings. Each bump gives four points, at
-y - 6, y - 2, y + 2 and y + 6 um, on each of the two straps of its net under
-the pad, so 8 points a bump and 48 a net. Your top must therefore provide
-these twelve bumps with the nets in the table, over a block placed at N with
-its origin 25 um from the nearest bump centre in x and in y. A flipped or rotated placement, or a bump grid at
-another offset, swaps or moves the nets under the pads, and the drop must
-then be analysed again with the new feed points.
+stage writes into the sign-off settings. Each bump gives four points, 2 um
+and 6 um above and below its centre, on each of the two straps of its net
+under the pad, so 8 points a bump and 48 a net. Your top must therefore
+provide these twelve bumps with the nets in the table, over a block placed at
+N with the bump centres at 25 + 50i um from its origin in x and in y. A
+flipped or rotated placement, or a bump grid at another offset, swaps or
+moves the nets under the pads, and the drop must then be analysed again with
+the new feed points.
 
-The block routes signals on M2 to M7 (the clock on M4 to M7), and M8 and M9
-carry the supply grid alone. The abstract obstructs every layer from M1 to
-M9 over the whole outline, so you must not route over the block on any of
-them. Your connection to the block's supplies is through the bumps, or
-through the M9 pins.
+The block routes signals on M2 to M7 (the clock on M4 to M7) above the cells'
+M1, and M8 and M9 carry the supply grid alone. The abstract obstructs every
+layer from M1 to M9 over the whole outline, so you must not route over the
+block on any of them. Your connection to the block's supplies is through the
+bumps, or through the M9 pins.
 
 Clocks
 ------
 
 Both clock pins are on the south edge on M5, ``clk`` at x = 104.268 um and
-``ring_clk`` at x = 30.012 um. Each drives its own tree, which the clock
+``ring_clk`` at x = 30.012 um. Each drives a separate tree, which the clock
 tree stage balanced over the registers and the eight SRAM clock pins (each
-SRAM has a buffer of its own at leaf depth). The registers on port paths sit
+SRAM is driven by a buffer at leaf depth). The registers on port paths sit
 on branches balanced to the same arrival as the rest.
 
 Port budgets count from the mean clock arrival at the block's registers, so
@@ -299,7 +300,7 @@ figures below are measured from the clock pin, without the analysis derates.
      - 26.8 ps
      - 24.7 ps
      - ``check-clock``
-   * - Mean arrival, every sink
+   * - Mean arrival, all sinks
      - 223.1 ps
      - 165.4 ps
      - 133.6 ps
@@ -309,22 +310,22 @@ figures below are measured from the clock pin, without the analysis derates.
      - 165.5 ps
      - 133.4 ps
      - OpenSTA, below
-   * - Farthest port register from the mean of every sink
+   * - Farthest port register from the mean of all sinks
      - 9.2 ps
      - 6.8 ps
      - 7.5 ps
      - ``check-clock``
 
-The limits are 350 ps of insertion delay and 80 ps of skew at every corner,
-and 59 ps (5% of the period) between a port register and the mean. The
+The limits are 350 ps of insertion delay and 80 ps of skew at each corner, and
+59 ps (5% of the period) between a port register and the mean. The
 ``check-clock`` figures come from ``make check-clock
 CHECKS_DIR=build/checks_clock`` on the routed database of ``signoff_second``.
 The sign-off report of the same run gives a mean clock arrival of 214.4 ps at
-SS, 159.7 ps at TT and 129.6 ps at FF, and port registers at most 10.6 ps
-from it. The sign-off extracts the routed database again with settings of
-its own and counts its own set of port registers (442), so its figures differ
-from the check's by up to 9 ps. The check's figures are taken on the SPEF
-that you receive, and are the ones your timing at the top will reproduce.
+SS, 159.7 ps at TT and 129.6 ps at FF, and port registers at most 10.6 ps from
+it. The sign-off extracts the routed database again with different settings
+and counts a different set of port registers (442), so its figures differ from
+the check's by up to 9 ps. The check's figures are taken on the SPEF that you
+receive, and are the ones your timing at the top will reproduce.
 
 The port registers of each interface, and the mean of their clock arrival,
 are:
@@ -377,8 +378,8 @@ input ports reach (``get_fanout -endpoints_only -only_cells``) and those that
 drive the output ports (``get_fanin -startpoints_only -only_cells``), leaves
 out clock gates, and averages ``arrival_max_rise`` over their clock pins. The
 SS and FF arrivals of the same pins were read from the arrivals that
-``check-clock`` prints for every sink in its session for that corner. At TT
-the two agree to within 0.05 ps on every pin.
+``check-clock`` prints for each sink in its session for that corner. At TT
+the two agree to within 0.05 ps on all pins.
 
 The ring clock's tree is small: 427 sinks, 131.8 ps of insertion delay at SS
 (97.5 ps at TT, 78.2 ps at FF) and 5.3 ps of skew, from ``check-clock``. Its
@@ -398,11 +399,11 @@ Resets
 ------
 
 ``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are active
-low and asynchronous at the pin. Each is synchronized into its own domain by
-a two-stage synchronizer that asserts at once and releases on its own clock,
+low and asynchronous at the pin. Each is synchronized into its domain by a
+two-stage synchronizer that asserts at once and releases on the domain's clock,
 and the registers use the synchronized reset synchronously. Both clocks must
 therefore run while their resets are asserted, and each pin must stay low for
-at least two cycles of its own clock.
+at least two cycles of the clock of its domain.
 
 .. list-table::
    :header-rows: 1
@@ -435,13 +436,14 @@ at least two cycles of its own clock.
 A reset of either domain also clears both ends of the toggle handshake, so a
 command or snapshot in flight is dropped. A core reset keeps CMD_BASE,
 CMD_NEXT and the last snapshot in the ring registers, and a ring reset keeps
-every slot, queue and counter of the core.
+the core's slots, queues and counters.
 
 The two resets can be asserted and released in any order. After ``rst_n``
-rises, the synchronizer releases the core on the second ``clk`` edge, every
+rises, the synchronizer releases the core on the second ``clk`` edge, each
 lane then clears its 256 rows, and ``nack_ready`` and ``trim_ready`` rise
 together. The bench measured 260 ``clk`` cycles from the rise of ``rst_n`` to
-the rise of both readies in every core reset of ``signoff_second``. Software
+the rise of both readies in each core reset of the bench runs of
+``signoff_second``. Software
 sees the end of the sweep as STATUS bit 0. After ``ring_rst_n`` rises, the
 node takes its first byte at the third rising edge of ``ring_clk`` when the
 pin rises a setup time ahead of an edge, and you must allow one edge more
@@ -481,7 +483,7 @@ specified in the Quilotoa-RTX interface (Register ring).
 Scan and test
 -------------
 
-Every register is a scan flop except the eight flops of the four reset
+All registers are scan flops except the eight flops of the four reset
 synchronizers, and the SRAMs are not on the chains. The chains were stitched
 by location after the first global placement, so each covers one region of
 the core. Chains 0 to 14 hold the ``clk`` registers and chain 15 holds the
@@ -577,19 +579,19 @@ were traced in the final netlist by ``make check-scan-shift``.
      - 427
      - inverted
 
-ASAP7's scan flop has only an inverted output, so every stage inverts. A
+ASAP7's scan flop has only an inverted output, so each stage inverts. A
 chain delivers its input inverted when it holds an odd number of inversions,
 and your pattern tools must account for it.
 
 To shift, you hold ``scan_en`` and ``test_mode`` high and run both clocks at
-100 MHz. ``scan_en`` selects the scan input of every flop and opens every
-clock gate through its test enable. ``test_mode`` holds both synchronized
-resets inactive, so the reset pins reach no register. Both clocks stay
-asynchronous, and each chain sees only its own clock. The scan ports are
-timed against their own chain's clock with 4.0 ns outside the block at
-10 ns. ``scan_en`` and ``test_mode`` are constants in both modes, so no
-path from them is signed off. The layout built the ``scan_en`` buffer tree
-for a capture edge at the core period.
+100 MHz. ``scan_en`` selects the scan input of all flops and opens all clock
+gates through their test enable. ``test_mode`` holds both synchronized resets
+inactive, so the reset pins reach no register. Both clocks stay asynchronous,
+and each chain sees a single clock. Each scan port is timed against the clock
+of its chain with 4.0 ns outside the block at 10 ns. ``scan_en`` and
+``test_mode`` are constants in both modes, so no path from them is signed off.
+The layout built the ``scan_en`` buffer tree for a capture edge at the core
+period.
 
 Views
 -----
@@ -615,8 +617,8 @@ sums. All come from the routed database of ``signoff_second``.
        ``set_driving_cell`` lines, with the clocks propagated. The driving
        cell is left out because the model would otherwise count it into
        every input arc. Loading several corners in one session gave the fast
-       model the slow clock-to-output, so each corner has a session of its
-       own.
+       model the slow clock-to-output, so each corner is written in a
+       separate session.
    * - ``views/quilotoa_rtx.v``
      - Final netlist, with the scan chains stitched and the clock trees
        built
@@ -624,7 +626,7 @@ sums. All come from the routed database of ``signoff_second``.
      - Parasitics of the routed design. The kit has one set of extraction
        rules, so the three files are the same.
    * - ``6_final.gds``
-     - Layout merged from the final DEF and the standard cells' own layouts.
+     - Layout merged from the final DEF and the standard cells' layouts.
        The SRAMs have no layout in the kit and stay empty cells, which you
        must replace with the memory layouts.
    * - ``views/quilotoa_rtx_func.sdc``, ``views/quilotoa_rtx_shift.sdc``
@@ -662,7 +664,7 @@ analysis.
      - ``scan_en`` 0, ``test_mode`` 0
      - ``scan_en`` 1, ``test_mode`` 1
    * - Drivers and loads
-     - ``BUFx2_ASAP7_75t_R`` on every input, 5 fF on every output
+     - ``BUFx2_ASAP7_75t_R`` on all inputs, 5 fF on all outputs
      - The same
 
 The SRAMs get twice the cells' derate because their views are typical only.
@@ -670,7 +672,7 @@ Their hold checks are left as characterized, because an early derate there
 would relax them.
 
 Each port budget is the delay outside the block, counted from the register
-pin at the mean clock arrival. The minimum is 0 for every port.
+pin at the mean clock arrival. The minimum is 0 for all ports.
 
 .. list-table::
    :header-rows: 1
@@ -743,7 +745,7 @@ The figures below come from the record of ``signoff_second`` (commit
 568d1ec), at TT. Both workloads are measured over the
 window that the bench prints, from the point where the lists and queues have
 filled to the end of the offered traffic (4,116 ns for the virus). The virus
-runs every lane inserting and draining back to back with every SRAM accessed
+runs all lanes inserting and draining back to back with each SRAM accessed
 each cycle and the ring shifting, and the sustained workload carries
 1,000 loss events and 562 bursts every 1,000 cycles.
 
@@ -805,7 +807,7 @@ Estimates and gaps
 
 The following figures rest on estimates:
 
-- The SRAMs come with a typical Liberty view only, which every corner uses.
+- The SRAMs come with a typical Liberty view only, which all corners use.
   Paths through them (the read cycle after the SRAM clock-to-output, about
   218 ps plus 10%), their clock pin arrivals and their power are estimates,
   which the derates above only partly cover.
@@ -822,11 +824,11 @@ The following were not checked:
 - The kit has no LVS deck. The sign-off traced the metal and vias to the
   cells' pins instead.
 - The kit has no antenna rules, so no antenna check was made.
-- The kit has one set of extraction rules, so every corner uses the same
+- The kit has one set of extraction rules, so all corners use the same
   parasitics, and the SS and FF timing carries no RC corner.
 - The SRAMs have no layout, so the GDS and its DRC stop at their LEF pins.
 - ``scan_en`` and ``test_mode`` are constants in both modes, so no path from
   them, and no capture at the core period, is signed off.
-- The SPEF that you receive is the layout's own extraction. The sign-off
-  extracted the routed database again with settings of its own, and its slack
-  and clock figures rest on that extraction.
+- The SPEF that you receive is the layout flow's extraction. The sign-off
+  extracted the routed database again with different settings, and its slack
+  and clock figures rest on that second extraction.
