@@ -54,14 +54,17 @@ and east edges are M4 rectangles of 0.084 x 0.024 um, and pins on the south
 edge are M5 rectangles of 0.024 x 0.084 um. Each touches the die edge and
 sits on a routing track, at least two tracks (0.096 um) from its neighbour.
 
-The pin placer put the buses in the order that gave the shortest wires, so
-no bus is in bit order, and the NACK and trim pins are interleaved on the
-west edge, as are the burst and window pins on the east edge. Only ``clk``
-was placed by hand, at the centre of the south edge. Take each pin's
+The floorplan assigns each group of ports to its edge, horizontal pins to M4
+and vertical pins to M5, and places ``clk`` by hand at the centre of the south
+edge (x = 104.268 um, on the M5 track nearest the die's centre line). The pin
+placer then put the other pins in the order that gave the shortest wires, so
+no bus is in bit order, and the NACK and trim pins are interleaved on the west
+edge, as are the burst and window pins on the east edge. Take each pin's
 location from the abstract LEF rather than assuming an order. The table gives
 the span of each bus, read from the final DEF of ``signoff_second``, as the
-coordinate along its edge (y on the west and east edges, x on the south
-edge).
+coordinate along its edge (y on the west and east edges, x on the south edge).
+The sides, layers and the clock position in the DEF agree with the floorplan's
+settings.
 
 .. list-table::
    :header-rows: 1
@@ -438,17 +441,32 @@ command or snapshot in flight is dropped. A core reset keeps CMD_BASE,
 CMD_NEXT and the last snapshot in the ring registers, and a ring reset keeps
 the core's slots, queues and counters.
 
-The two resets can be asserted and released in any order. After ``rst_n``
-rises, the synchronizer releases the core on the second ``clk`` edge, each
-lane then clears its 256 rows, and ``nack_ready`` and ``trim_ready`` rise
-together. The bench measured 260 ``clk`` cycles from the rise of ``rst_n`` to
-the rise of both readies in each core reset of the bench runs of
-``signoff_second``. Software
-sees the end of the sweep as STATUS bit 0. After ``ring_rst_n`` rises, the
-node takes its first byte at the third rising edge of ``ring_clk`` when the
-pin rises a setup time ahead of an edge, and you must allow one edge more
-(the fourth) for the synchronizer. ``test_mode`` must be low in the
-functional mode, because it holds both synchronized resets inactive.
+The two resets can be asserted and released in any order. Within each domain
+the release runs as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Domain
+     - After the pin rises
+   * - Core (``rst_n``)
+     - The synchronizer releases the core on the second ``clk`` edge. Each
+       lane then clears its 256 rows, and ``nack_ready`` and ``trim_ready``
+       rise together. The bench measured 260 ``clk`` cycles from the rise of
+       ``rst_n`` to the rise of both readies, in each core reset of the bench
+       runs of ``signoff_second``. The ring sees the end of the sweep as
+       STATUS bit 0.
+   * - Ring (``ring_rst_n``)
+     - The node takes its first byte at the third rising edge of
+       ``ring_clk`` when the pin rises a setup time ahead of an edge. Allow
+       one edge more (the fourth) for the synchronizer.
+
+The handshake between the domains leaves reset in a fixed order. The ring
+end follows two ``ring_clk`` edges after the later of the two synchronized
+resets, and the core end two ``clk`` edges after the ring end, so ring
+commands reach the core only once both clocks run. ``test_mode`` must be low
+in the functional mode, because it holds both synchronized resets inactive.
 
 Register ring
 -------------
