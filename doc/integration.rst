@@ -463,9 +463,10 @@ the release runs as follows.
        one edge more (the fourth) for the synchronizer.
 
 The handshake between the domains leaves reset in a fixed order. The ring
-end follows two ``ring_clk`` edges after the later of the two synchronized
-resets, and the core end two ``clk`` edges after the ring end, so ring
-commands reach the core only once both clocks run. ``test_mode`` must be low
+end leaves with the ring's synchronized reset, but not before the second
+``ring_clk`` edge after the core's releases, and the core end follows two
+``clk`` edges after the ring end. Ring commands therefore reach the core only
+once both clocks run. ``test_mode`` must be low
 in the functional mode, because it holds both synchronized resets inactive.
 
 Register ring
