@@ -507,7 +507,9 @@ synchronizers, and the SRAMs are not on the chains. The chains were stitched
 by location after the first global placement, so each covers one region of
 the core. Chains 0 to 14 hold the ``clk`` registers and chain 15 holds the
 ``ring_clk`` registers, and no chain mixes the two clocks. The lengths below
-were traced in the final netlist by ``make check-scan-shift``.
+were traced in the final netlist of ``signoff_second`` by ``make
+check-scan-shift``, which then shifted a pattern through each chain in
+simulation without a wrong bit.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -605,7 +607,7 @@ and your pattern tools must account for it.
 To shift, you hold ``scan_en`` and ``test_mode`` high and run both clocks at
 100 MHz. ``scan_en`` selects the scan input of all flops and opens all clock
 gates through their test enable. ``test_mode`` holds both synchronized resets
-inactive, so the reset pins reach no register. Both clocks stay asynchronous,
+inactive, so the reset pins reach only the synchronizers' flops. Both clocks stay asynchronous,
 and each chain sees a single clock. Each scan port is timed against the clock
 of its chain with 4.0 ns outside the block at 10 ns. ``scan_en`` and
 ``test_mode`` are constants in both modes, so no path from them is signed off.
