@@ -607,12 +607,12 @@ and your pattern tools must account for it.
 To shift, you hold ``scan_en`` and ``test_mode`` high and run both clocks at
 100 MHz. ``scan_en`` selects the scan input of all flops and opens all clock
 gates through their test enable. ``test_mode`` holds both synchronized resets
-inactive, so the reset pins reach only the synchronizers' flops. Both clocks stay asynchronous,
-and each chain sees a single clock. Each scan port is timed against the clock
-of its chain with 4.0 ns outside the block at 10 ns. ``scan_en`` and
-``test_mode`` are constants in both modes, so no path from them is signed off.
-The layout built the ``scan_en`` buffer tree for a capture edge at the core
-period.
+inactive, so the reset pins reach only the synchronizers' flops. Both clocks
+stay asynchronous, and each chain sees a single clock. Each scan port is timed
+against the clock of its chain with 4.0 ns outside the block at 10 ns.
+``scan_en`` and ``test_mode`` are constants in both modes, so no path from
+them is signed off. The layout built the ``scan_en`` buffer tree for a capture
+edge at the core period.
 
 Views
 -----
