@@ -407,9 +407,14 @@ Resets
 ------
 
 Each reset is asynchronous at its pin and synchronized into its own domain.
-While ``rst_n`` is low and until the clearing sweep ends, ``nack_ready``,
-``trim_ready``, ``burst_valid`` and ``window_valid`` are low. While
-``ring_rst_n`` is low, ``ring_out_valid`` is low and ring input is ignored.
+The synchronized reset asserts at once, but the registers behind it use it
+synchronously, so both clocks must run while a reset is asserted. From the
+first rising edge of ``clk`` after ``rst_n`` falls until the clearing sweep
+ends, ``nack_ready``, ``trim_ready``, ``burst_valid`` and ``window_valid`` are
+low. From the first rising edge of ``ring_clk`` after ``ring_rst_n`` falls
+until it rises, ``ring_out_valid`` is low and ring input is ignored.
+``burst_data`` and ``window_data`` are not reset, so they are unknown until
+their first record and carry meaning only while their valid is high.
 Each reset pin must stay low for at least two cycles of its own clock. The
 first ring byte taken after a ring reset is the one present at the fourth
 rising edge of ``ring_clk`` after ``ring_rst_n`` rises, or the third if the pin

@@ -324,13 +324,14 @@ Clocks and modes
      - 10 ns
      - Ring frame handling, ring registers, ring end of the handshake
 
-The two clocks are asynchronous. In ``func`` they form asynchronous clock
-groups, because the only signals that cross are the request and acknowledge
-toggles, core readiness and the reset copies, each through a two-stage
-synchronizer, and the held command and snapshot data. The held data is
-stable for at least two destination cycles before the synchronized toggle
-selects it, and its paths carry a maximum delay of one core period (1.176 ns)
-so that this holds after layout. No other timing exception is planned, and
+The two clocks are asynchronous. The only signals that cross are the request
+and acknowledge toggles, core readiness and the reset copies, each through a
+two-stage synchronizer, and the held command and snapshot data. The held data
+is stable for at least two destination cycles before the synchronized toggle
+selects it. The constraints therefore declare no clock groups. Every path
+between the clocks, in both modes, carries a maximum delay of one core period
+(1.176 ns) without clock latency, so that the held data settles in time after
+layout, and hold is not checked between them. No other timing exception is planned, and
 there is no multicycle path inside either clock.
 
 In ``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks run
@@ -350,7 +351,10 @@ The handshake registers of each domain, its synchronizer stages included, are
 cleared while either synchronized reset of that domain is asserted. A reset of
 either domain therefore clears both ends of the handshake. Both copies assert
 asynchronously from the same pin, so both ends are held before either toggle
-can move, and both leave reset with their toggles at 0. No transfer is created
+can move, and both leave reset with their toggles at 0. On release the core
+end follows the ring end through a core-domain synchronizer, so it leaves
+reset two core clock edges after the ring end does, and ``ring_clk`` must run
+for the core end to leave reset. No transfer is created
 or repeated, whichever domain resets and whichever leaves reset first. A
 command that has not entered its lane queue when either reset asserts is
 dropped, and so is a snapshot in flight.
@@ -620,8 +624,9 @@ included.
 
 The internal figure is the period less the external delay and the setup
 uncertainty (for bursts, 1.176 - 0.470 - 0.035 = 0.67 ns). The ready inputs
-are the tightest paths at the ports, because each drives the enables of about
-130 flops on the burst side. Registering the ready first would either send a
+are the tightest paths at the ports, because each drives the load enables of
+its output register and the valid of its skid register (66 flops for
+``burst_ready`` in the routed netlist). Registering the ready first would either send a
 record twice or halve the stream, so it is not done.
 
 The clock tree reaches every register and the eight SRAM clock pins with an
