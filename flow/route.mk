@@ -68,34 +68,49 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds.inputs
 	fi
 
 # Hand-off views, one session each
-VIEWS := $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).sdc \
+# Each view gets a stamp of its own beside it, with the sums of the database
+# it was read from and its own sum, so that the hand-off can prove from
+# content alone that every view belongs to the signed-off database.
+VIEW_MODES := func shift
+VIEW_SOURCES := $(addprefix $(FLOW_RESULTS)/6_final,.odb .def .v) $(FINAL_SPEF)
+VIEWS := $(VIEW_DIR)/$(DESIGN).lef \
+	$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(DESIGN)_$(mode).sdc) \
 	$(foreach corner,$(PARASITIC_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
+VIEW_COPIES := $(VIEW_DIR)/$(DESIGN).v $(foreach corner,$(PARASITIC_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).spef)
 
-$(VIEW_DIR)/views.inputs: $(FLOW_RESULTS)/6_final.odb $(FINAL_SPEF) FORCE
-	$(call content_stamp,$(FLOW_RESULTS)/6_final.odb $(FINAL_SPEF) $(ROUTE_COMMON) flow/views.tcl $(ROUTE_SDC))
+$(VIEW_DIR)/views.inputs: $(VIEW_SOURCES) FORCE
+	$(call content_stamp,$(VIEW_SOURCES) $(ROUTE_COMMON) flow/views.tcl $(ROUTE_SDC))
+
+define view_stamp
+	@{ cat $(VIEW_DIR)/views.inputs; sha256sum $@; } > $@.inputs
+endef
 
 define run_view
 	@mkdir -p $(FLOW_LOGS)
 	@echo "Layout: view $(1)"
+	@rm -f $@.inputs
 	@if VIEW=$(1) $(FLOW_ENV) $(PNR) flow/views.tcl > $(FLOW_LOGS)/view_$(1).log 2>&1; then :; else \
 	  tail -n 20 $(FLOW_LOGS)/view_$(1).log; rm -f $@; exit 1; \
 	fi
+	$(view_stamp)
 endef
 
 $(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/views.inputs
 	$(call run_view,lef)
 
-$(VIEW_DIR)/$(DESIGN).sdc: $(VIEW_DIR)/views.inputs
-	$(call run_view,sdc)
+$(VIEW_DIR)/$(DESIGN)_func.sdc $(VIEW_DIR)/$(DESIGN)_shift.sdc: $(VIEW_DIR)/$(DESIGN)_%.sdc: $(VIEW_DIR)/views.inputs
+	$(call run_view,sdc_$*)
 
 $(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_DIR)/views.inputs
 	$(call run_view,$*)
 
-$(VIEW_DIR)/$(DESIGN).v: $(FLOW_RESULTS)/6_final.v
+$(VIEW_DIR)/$(DESIGN).v: $(FLOW_RESULTS)/6_final.v $(VIEW_DIR)/views.inputs
 	cp $< $@
+	$(view_stamp)
 
-$(VIEW_DIR)/$(DESIGN)_%.spef: $(FLOW_RESULTS)/6_final_%.spef
+$(VIEW_DIR)/$(DESIGN)_%.spef: $(FLOW_RESULTS)/6_final_%.spef $(VIEW_DIR)/views.inputs
 	cp $< $@
+	$(view_stamp)
 
 # Picture of the routed layout
 $(FLOW_RESULTS)/$(DESIGN)_routed.png: $(FLOW_RESULTS)/6_final.def flow/picture.tcl
@@ -109,5 +124,5 @@ detail_route: $(FLOW_RESULTS)/5_2_route.odb
 eco: $(FLOW_RESULTS)/5_3_eco.odb
 final: $(FINAL)
 gds: $(FLOW_RESULTS)/6_final.gds
-views: $(VIEWS) $(VIEW_DIR)/$(DESIGN).v $(foreach corner,$(PARASITIC_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).spef)
+views: $(VIEWS) $(VIEW_COPIES)
 routed_picture: $(FLOW_RESULTS)/$(DESIGN)_routed.png

@@ -24,7 +24,10 @@ if {$view eq "lef"} {
 set constraints_dir [file dirname [file normalize $sdc_file]]
 
 # Read the design at one corner
-set corner [expr {$view eq "sdc" ? "SS" : $view}]
+# The constraints of each mode are written at the slow corner, where setup is signed off.
+set mode ""
+regexp {^sdc_(func|shift)$} $view -> mode
+set corner [expr {$mode ne "" ? "SS" : $view}]
 foreach file [corner_liberty_files $corner] {
   read_liberty $file
 }
@@ -32,12 +35,12 @@ read_db $results_dir/6_final.odb
 read_spef $results_dir/6_final_$corner.spef
 set ::clock_tree_built 1
 
-# Functional constraints for the integrator, with the tree's reference pins
-if {$view eq "sdc"} {
-  read_sdc $constraints_dir/func.sdc
+# Constraints of one mode for the integrator, with the tree's reference pins
+if {$mode ne ""} {
+  read_sdc $constraints_dir/$mode.sdc
   set_propagated_clock [all_clocks]
-  write_sdc -map_hpins $view_dir/$design.sdc
-  puts "Saved $view_dir/$design.sdc"
+  write_sdc -map_hpins $view_dir/${design}_$mode.sdc
+  puts "Saved $view_dir/${design}_$mode.sdc"
   exit
 }
 
