@@ -17,7 +17,7 @@ SIGNOFF_REPORT ?= build/signoff/quilotoa_rtx/report.json
 POWER_SOURCES ?= $(CHECKS_STAGES)/power_sources.toml
 
 PROJECT_CHECKS := check-scan-shift check-fourstate check-clock check-vt-share check-utilization \
-	check-power-ratio check-ir-sustained
+	check-power-ratio check-ir-sustained check-timing-model
 
 .PHONY: checks check-cases $(PROJECT_CHECKS)
 
@@ -50,6 +50,9 @@ check-power-ratio:
 check-ir-sustained:
 	$(CHECKS_PYTHON) $(CHECKS)/check_ir_sustained.py $(FINAL_DEF) --netlist $(FINAL_NETLIST) \
 		--sources $(POWER_SOURCES) --parasitics $(CHECKS_SPEF) --report $(SIGNOFF_REPORT)
+
+check-timing-model:
+	$(CHECKS_PYTHON) $(CHECKS)/check_timing_model.py $(FINAL_DEF)
 
 # Each check must fail on its bad case
 #
@@ -84,4 +87,8 @@ check-cases:
 	$(call expect_fail,ir_far_feed,$(CHECKS_PYTHON) $(CHECKS)/check_ir_sustained.py $(CHECKS_CASES)/ir_far_feed.def \
 		--saif $(CHECKS_CASES)/ir_far_feed.saif --sources $(CHECKS_CASES)/ir_far_feed.toml \
 		--sdc $(CHECKS_CASES)/ir_far_feed.sdc --parasitics placement)
+	@$(CHECKS_PYTHON) $(CHECKS_CASES)/timing_model_late_clock.py $(CHECKS_STAGES)/views/quilotoa_rtx_SS.lib \
+		$(CHECKS_DIR_CASES)/timing_model_late_clock_SS.lib
+	$(call expect_fail,timing_model_late_clock,$(CHECKS_PYTHON) $(CHECKS)/check_timing_model.py $(FINAL_DEF) \
+		--model $(abspath $(CHECKS_DIR_CASES))/timing_model_late_clock_{corner}.lib --corners SS)
 	@echo "check-cases: every check failed on its bad case"
