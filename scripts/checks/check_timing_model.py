@@ -15,6 +15,9 @@ SCRIPT = Path(__file__).resolve().parent / "timing_model.tcl"
 DESIGN = "quilotoa_rtx"
 
 # Port groups, each in the mode that times it, with the clock that its delays count from
+# The scan ports are timed in func. In shift the test enable holds the clock
+# gates open, and OpenSTA passes no clock through such a gate, so a chain that
+# starts or ends behind one would be untimed.
 GROUPS = {
     "func": [
         ("nack", "clk", ["nack_*"]),
@@ -24,8 +27,6 @@ GROUPS = {
         ("ring", "ring_clk", ["ring_in_*", "ring_out_*"]),
         ("reset", "clk", ["rst_n"]),
         ("ring_reset", "ring_clk", ["ring_rst_n"]),
-    ],
-    "shift": [
         ("scan_core", "clk", [f"scan_in[{index}]" for index in range(15)] + [f"scan_out[{index}]" for index in range(15)]),
         ("scan_ring", "ring_clk", ["scan_in[15]", "scan_out[15]"]),
     ],
