@@ -23,6 +23,7 @@ EQUIV_NETLIST = $(PLACED_NETLIST)
 all: synth
 
 include tools/tools.mk
+include tools/layout.mk
 
 ifeq ($(wildcard flow/flow.mk),)
 floorplan place detail_place check_floorplan check_floorplan_bad:
