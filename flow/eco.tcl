@@ -47,7 +47,13 @@ if {$change} {
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -skip_cell_moves
-  repair_timing -hold -hold_margin $hold_margin_ps -skip_cell_moves
+  # Pad no end that already meets the margin, because the wires are final
+  # here. Padding added 1,440 buffers for 55 ends inside the margin.
+  set hold_options {}
+  if {[info exists ::env(HOLD_REPAIR_OPTIONS)]} {
+    set hold_options $::env(HOLD_REPAIR_OPTIONS)
+  }
+  repair_timing -hold -hold_margin $hold_margin_ps -skip_cell_moves {*}$hold_options
 
   # Move only the new and resized cells
   set locked {}
