@@ -33,6 +33,7 @@ else
 include flow/flow.mk
 include flow/route.mk
 include scripts/checks/checks.mk
+include scripts/reports/hold.mk
 endif
 
 # Content stamps
