@@ -227,6 +227,19 @@ def main():
             f"{number(row['gap_median'])}/{number(row['gap_worst'])}",
             f"{number(row['gap_buffered_median'])}/{number(row['gap_buffered_worst'])}",
         ]))
+    # Gap by the kind of startpoint, over every endpoint both views time
+    print()
+    print("Gap (sign-off less flow) by startpoint: count | median | 5th percentile | worst")
+    gap_starts = {}
+    for pin, value in flow_slack.items():
+        values = [slacks[pin] for slacks in signoff.values() if pin in slacks]
+        if values:
+            kind = "register" if "/" in starts[pin] else "port"
+            gap_starts.setdefault(kind, []).append(min(values) - value)
+    for kind, gaps in sorted(gap_starts.items()):
+        gaps.sort()
+        print(f"{kind} | {len(gaps)} | {number(median(gaps))} | {number(gaps[len(gaps) // 20])} | {number(gaps[0])}")
+
     print()
     print("Hold buffers by class and by the stage that inserted them")
     print(" | ".join(["class"] + stages))
@@ -244,6 +257,8 @@ def main():
             "database": database, "label": options.label, "corner": options.corner,
             "flow_worst_ps": flow_worst, "signoff_verdict": verdict, "hold_buffers": len(buffers),
             "mixed_buffers": mixed, "classes": rows,
+            "gap_by_start": {kind: {"count": len(gaps), "median": median(gaps), "p5": gaps[len(gaps) // 20],
+                                    "worst": gaps[0]} for kind, gaps in gap_starts.items()},
         }, indent=1))
         print(f"Hold: figures in {options.json}")
     print("DONE")
