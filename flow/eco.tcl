@@ -8,6 +8,15 @@ set block [ord::get_db_block]
 # Find what is left on the extracted wires
 remove_fillers
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+
+# Read the constraints again on the extracted wires
+# Port delays count from the register nearest the mean clock arrival, and
+# sign-off picks it on extracted wires. Picked before extraction, it arrived
+# 7 ps late at the fast corner, and every port path looked that much better
+# for hold than at sign-off. Extraction is redone for the new port loads.
+read_constraints
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_setup_hold "Timing before the change"
 tee -variable limit_log "report_check_types -max_slew -max_capacitance -violators"
 set limit_misses [regexp -all -line {VIOLATED} $limit_log]
