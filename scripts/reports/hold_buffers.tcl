@@ -8,6 +8,9 @@ set dump_file $::env(HOLD_DUMP)
 # Open the stage as the change stage does
 open_routed_stage $stage
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+read_constraints
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 puts "Hold: $stage opened and extracted"
 
 set out [open $dump_file w]
