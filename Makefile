@@ -23,6 +23,7 @@ EQUIV_NETLIST = $(PLACED_NETLIST)
 all: synth
 
 include tools/tools.mk
+include tools/layout.mk
 
 ifeq ($(wildcard flow/flow.mk),)
 floorplan place detail_place check_floorplan check_floorplan_bad:
@@ -33,6 +34,7 @@ include flow/flow.mk
 include flow/route.mk
 include scripts/checks/checks.mk
 include scripts/handoff/handoff.mk
+include scripts/reports/hold.mk
 endif
 
 # Content stamps
