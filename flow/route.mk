@@ -22,7 +22,7 @@ $(FLOW_RESULTS)/5_2_route.inputs: $(FLOW_RESULTS)/5_1_grt.odb FORCE
 	$(call content_stamp,$< $(ROUTE_COMMON) flow/detail_route.tcl $(ROUTE_SDC))
 
 $(FLOW_RESULTS)/5_3_eco.inputs: $(FLOW_RESULTS)/5_2_route.odb FORCE
-	$(call content_stamp,$< $(ROUTE_COMMON) flow/eco.tcl $(ROUTE_SDC))
+	$(call content_stamp,$< $(ROUTE_COMMON) flow/eco.tcl tools/layout.mk $(ROUTE_SDC))
 
 $(FLOW_RESULTS)/6_final.inputs: $(FLOW_RESULTS)/5_3_eco.odb FORCE
 	$(call content_stamp,$< $(ROUTE_COMMON) flow/finish.tcl $(ROUTE_SDC))
