@@ -11,7 +11,7 @@ from pathlib import Path
 import activity
 from check_power_ratio import annotated_pins, annotation_share
 from checklib import (MACROS, PLATFORM, ROOT, CannotRun, Check, Netlist, lef_files, liberty_files, need_file,
-                      need_tool, rc_rules, run_tool, tcl_list, work_dir)
+                      need_tool, rc_rules, result_lines, run_tool, tcl_list, work_dir)
 
 LIMIT_PCT = 2.5
 SUPPLY_VOLTS = 0.7
@@ -162,9 +162,18 @@ def main(check):
             raise CannotRun(f"only {share:.1f}% of pins got activity from {saif}")
     report = json.loads(need_file(folder / "power.json", "power report").read_text())
     cells = (float(report["Total"]["total"]) - float(report["Macro"]["total"]) - float(report["Pad"]["total"])) * 1e3
+
+    # Count each SRAM as solved, the stated access power and its Liberty power together
+    solved = [words for words in result_lines(text, "IR") if words[0] == "macro"]
+    if len(solved) != len(macros) or any(len(words) != 4 for words in solved):
+        raise CannotRun(f"the solver listed {len(solved)} SRAM powers for {len(macros)} SRAMs; "
+                        f"see {folder / 'openroad.log'}")
+    liberty_total = sum(float(words[3]) for words in solved) * 1e3
+    if macros:
+        check.say(f"SRAMs: {macro_total:.2f} mW stated access power and {liberty_total:.2f} mW from Liberty")
     check.figure(f"ir_{options.workload}_cell_power_mw", cells)
-    check.figure(f"ir_{options.workload}_macro_power_mw", macro_total)
-    check.figure(f"ir_{options.workload}_power_mw", cells + macro_total)
+    check.figure(f"ir_{options.workload}_macro_power_mw", macro_total + liberty_total)
+    check.figure(f"ir_{options.workload}_power_mw", cells + macro_total + liberty_total)
 
     worst_share = 0.0
     for net in sources:

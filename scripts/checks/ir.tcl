@@ -36,6 +36,9 @@ if {[info exists ::env(CHECK_ACTIVITY)]} {
 report_power -format json -digits 6 > $::env(CHECK_OUT)/power.json
 
 # Add the SRAMs' estimated power
+#
+# The solver takes a given instance power in place of the Liberty figure, so
+# the Liberty power is added back by hand, as the sign-off power check does.
 set macros [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -46,8 +49,10 @@ foreach {name watts} $::env(CHECK_MACRO_POWER) {
   if {![dict exists $macros $name]} {
     error "no SRAM instance $name in the layout"
   }
-  set_pdnsim_inst_power -inst [[dict get $macros $name] getName] -power $watts
-  puts "IR macro $name $watts"
+  set inst [dict get $macros $name]
+  set liberty_watts [lindex [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_scene]] 3]
+  set_pdnsim_inst_power -inst [$inst getName] -power [expr {$watts + $liberty_watts}]
+  puts "IR macro $name $watts $liberty_watts"
 }
 
 # Feed each net at its bump points only
