@@ -69,10 +69,23 @@ def virus_figures(check, report):
     if not report.is_file():
         check.say(f"note: no sign-off report at {report}, so the virus figures are not shown")
         return
-    figures = json.loads(report.read_text()).get("figures", {})
+    content = json.loads(report.read_text())
+    figures = content.get("figures", {})
     for name in ("power_mw", "macro_power_mw", "ir_drop_pct", "ir_drop_mv"):
         if name in figures:
             check.figure(f"ir_virus_{name}", figures[name])
+
+    # Take each net's drop from the items of the sign-off ir check
+    items = content.get("checks", {}).get("ir", {}).get("items", [])
+    for item in items:
+        match = re.match(r"drop/(\S+)$", item.get("name", ""))
+        value = re.match(r"\s*([\d.]+) %.*?([\d.]+) mV at (.*)$", item.get("text", ""))
+        if match and value:
+            check.say(f"virus {match[1]}: sign-off gives {value[2]} mV ({value[1]}%) at {value[3]}")
+            check.figure(f"ir_virus_{match[1]}_drop_pct", float(value[1]))
+            check.figure(f"ir_virus_{match[1]}_drop_mv", float(value[2]))
+        elif match:
+            raise CannotRun(f"unparsed item {item.get('name')} of the ir check in {report}: {item.get('text')}")
 
 
 def main(check):
