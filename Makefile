@@ -32,6 +32,7 @@ else
 include flow/flow.mk
 include flow/route.mk
 include scripts/checks/checks.mk
+include scripts/reports/ir.mk
 endif
 
 # Content stamps
