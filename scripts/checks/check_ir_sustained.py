@@ -203,7 +203,10 @@ def main(check):
         if share > LIMIT_PCT:
             check.miss(f"{net} drops {share:.2f}% under the {options.workload} workload, over {LIMIT_PCT}%")
     check.figure(f"ir_{options.workload}_drop_pct", worst_share)
-    virus_figures(check, Path(options.report))
+    if options.workload == "virus":
+        check.say("note: the sign-off virus figures are left out, because they would share this run's names")
+    else:
+        virus_figures(check, Path(options.report))
 
 
 if __name__ == "__main__":
