@@ -254,7 +254,7 @@ class Canvas:
             self.lines.append("pop graphic-context")
         vector = path.with_suffix(".mvg")
         vector.write_text("\n".join(self.lines) + "\n")
-        result = subprocess.run(["magick", f"MVG:{vector}", "-depth", "8", "-colors", "128", f"PNG8:{path}"],
+        result = subprocess.run(["magick", f"MVG:{vector}", "+dither", "-colors", "255", f"PNG8:{path}"],
                                 capture_output=True, text=True)
         if result.returncode != 0 or not path.is_file():
             raise ReportError(f"magick could not draw {path}: {result.stderr.strip()}")
