@@ -35,6 +35,7 @@ include flow/route.mk
 include scripts/checks/checks.mk
 include scripts/handoff/handoff.mk
 include scripts/reports/hold.mk
+include scripts/reports/ir.mk
 endif
 
 # Content stamps

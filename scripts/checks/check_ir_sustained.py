@@ -11,7 +11,7 @@ from pathlib import Path
 import activity
 from check_power_ratio import annotated_pins, annotation_share
 from checklib import (MACROS, PLATFORM, ROOT, CannotRun, Check, Netlist, lef_files, liberty_files, need_file,
-                      need_tool, rc_rules, run_tool, tcl_list, work_dir)
+                      need_tool, rc_rules, result_lines, run_tool, tcl_list, work_dir)
 
 LIMIT_PCT = 2.5
 SUPPLY_VOLTS = 0.7
@@ -69,10 +69,23 @@ def virus_figures(check, report):
     if not report.is_file():
         check.say(f"note: no sign-off report at {report}, so the virus figures are not shown")
         return
-    figures = json.loads(report.read_text()).get("figures", {})
+    content = json.loads(report.read_text())
+    figures = content.get("figures", {})
     for name in ("power_mw", "macro_power_mw", "ir_drop_pct", "ir_drop_mv"):
         if name in figures:
             check.figure(f"ir_virus_{name}", figures[name])
+
+    # Take each net's drop from the items of the sign-off ir check
+    items = content.get("checks", {}).get("ir", {}).get("items", [])
+    for item in items:
+        match = re.match(r"drop/(\S+)$", item.get("name", ""))
+        value = re.match(r"\s*([\d.]+) %.*?([\d.]+) mV at (.*)$", item.get("text", ""))
+        if match and value:
+            check.say(f"virus {match[1]}: sign-off gives {value[2]} mV ({value[1]}%) at {value[3]}")
+            check.figure(f"ir_virus_{match[1]}_drop_pct", float(value[1]))
+            check.figure(f"ir_virus_{match[1]}_drop_mv", float(value[2]))
+        elif match:
+            raise CannotRun(f"unparsed item {item.get('name')} of the ir check in {report}: {item.get('text')}")
 
 
 def main(check):
@@ -162,9 +175,18 @@ def main(check):
             raise CannotRun(f"only {share:.1f}% of pins got activity from {saif}")
     report = json.loads(need_file(folder / "power.json", "power report").read_text())
     cells = (float(report["Total"]["total"]) - float(report["Macro"]["total"]) - float(report["Pad"]["total"])) * 1e3
+
+    # Count each SRAM as solved, the stated access power and its Liberty power together
+    solved = [words for words in result_lines(text, "IR") if words[0] == "macro"]
+    if len(solved) != len(macros) or any(len(words) != 4 for words in solved):
+        raise CannotRun(f"the solver listed {len(solved)} SRAM powers for {len(macros)} SRAMs; "
+                        f"see {folder / 'openroad.log'}")
+    liberty_total = sum(float(words[3]) for words in solved) * 1e3
+    if macros:
+        check.say(f"SRAMs: {macro_total:.2f} mW stated access power and {liberty_total:.2f} mW from Liberty")
     check.figure(f"ir_{options.workload}_cell_power_mw", cells)
-    check.figure(f"ir_{options.workload}_macro_power_mw", macro_total)
-    check.figure(f"ir_{options.workload}_power_mw", cells + macro_total)
+    check.figure(f"ir_{options.workload}_macro_power_mw", macro_total + liberty_total)
+    check.figure(f"ir_{options.workload}_power_mw", cells + macro_total + liberty_total)
 
     worst_share = 0.0
     for net in sources:
@@ -181,7 +203,10 @@ def main(check):
         if share > LIMIT_PCT:
             check.miss(f"{net} drops {share:.2f}% under the {options.workload} workload, over {LIMIT_PCT}%")
     check.figure(f"ir_{options.workload}_drop_pct", worst_share)
-    virus_figures(check, Path(options.report))
+    if options.workload == "virus":
+        check.say("note: the sign-off virus figures are left out, because they would share this run's names")
+    else:
+        virus_figures(check, Path(options.report))
 
 
 if __name__ == "__main__":
