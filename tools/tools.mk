@@ -9,6 +9,9 @@ TOOL_VERSIONS := $(shell for tool in $(GATESYN) $(LAYPNR) $(EQCHECK); do $$tool 
 # Layout scripts run in the router's Tcl shell, one session a stage
 PNR = $(LAYPNR) -no_init -no_splash -exit -threads $(THREADS)
 
+# Router settings that the hand-off models are written with
+VIEW_TIMING_TCL := tools/view_timing.tcl
+
 # Synthesis
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_HINTS := $(BUILD_DIR)/synth_hints
