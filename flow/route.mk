@@ -79,7 +79,7 @@ VIEWS := $(VIEW_DIR)/$(DESIGN).lef \
 VIEW_COPIES := $(VIEW_DIR)/$(DESIGN).v $(foreach corner,$(PARASITIC_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).spef)
 
 $(VIEW_DIR)/views.inputs: $(VIEW_SOURCES) FORCE
-	$(call content_stamp,$(VIEW_SOURCES) $(ROUTE_COMMON) flow/views.tcl $(ROUTE_SDC))
+	$(call content_stamp,$(VIEW_SOURCES) $(ROUTE_COMMON) flow/views.tcl $(VIEW_TIMING_TCL) $(ROUTE_SDC))
 
 define view_stamp
 	@{ cat $(VIEW_DIR)/views.inputs; sha256sum $@; } > $@.inputs
@@ -89,7 +89,7 @@ define run_view
 	@mkdir -p $(FLOW_LOGS)
 	@echo "Layout: view $(1)"
 	@rm -f $@.inputs
-	@if VIEW=$(1) $(FLOW_ENV) $(PNR) flow/views.tcl > $(FLOW_LOGS)/view_$(1).log 2>&1; then :; else \
+	@if VIEW=$(1) VIEW_TIMING_TCL=$(abspath $(VIEW_TIMING_TCL)) $(FLOW_ENV) $(PNR) flow/views.tcl > $(FLOW_LOGS)/view_$(1).log 2>&1; then :; else \
 	  tail -n 20 $(FLOW_LOGS)/view_$(1).log; rm -f $@; exit 1; \
 	fi
 	$(view_stamp)

@@ -62,5 +62,15 @@ foreach name {func.sdc quilotoa_rtx.sdc} {
 }
 read_sdc $sdc_dir/func.sdc
 set_propagated_clock [all_clocks]
+
+# Time gate inputs as sign-off does
+# Left at its default, the router times two inputs of a gate that carry one
+# signal as switching together, and the models then asked up to 12 ps more
+# than flat timing at ports that feed such gates.
+if {[info exists ::env(VIEW_TIMING_TCL)] && $::env(VIEW_TIMING_TCL) ne ""} {
+  source $::env(VIEW_TIMING_TCL)
+  puts "Read $::env(VIEW_TIMING_TCL)"
+}
+
 write_timing_model -library_name ${design}_$view $view_dir/${design}_$view.lib
 puts "Saved $view_dir/${design}_$view.lib"
