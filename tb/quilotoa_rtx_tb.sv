@@ -190,6 +190,12 @@ module quilotoa_rtx_tb;
   longint windows_seen;
   longint last_transfer_at;
 
+  // Burst rows of the virus window
+  bit virus_watch;
+  int virus_last_row[LANES];
+  longint virus_bursts;
+  longint virus_row_repeats;
+
   // Observed records kept for the case checks
   bit collecting;
   bit windows_loose;
@@ -287,6 +293,12 @@ module quilotoa_rtx_tb;
         if (logging)
           burst_lanes.push_back(int'(burst_data[1:0]));
         bursts_seen++;
+        if (virus_watch) begin
+          if (virus_last_row[burst_data[1:0]] == int'(burst_data[9:2]))
+            virus_row_repeats++;
+          virus_last_row[burst_data[1:0]] = int'(burst_data[9:2]);
+          virus_bursts++;
+        end
         last_transfer_at = cycle;
         if (collecting && !loose_slot[burst_data[9:0]])
           case_bursts.push_back(burst_data);
@@ -380,24 +392,26 @@ module quilotoa_rtx_tb;
   endfunction
 
   // Virus frames in a fixed round: command register writes with data that inverts
-  // every round, a snapshot, two reads and a frame passing on to another node. A
-  // snapshot that finds the previous one pending returns busy and has no effect,
-  // which the virus accepts.
+  // every round, a snapshot, two reads and a frame passing on to another node. The
+  // counter read comes two frames after the snapshot, outside the time in which the
+  // snapshot may still be pending.
+  localparam int VIRUS_TAG = -2;
+
   function automatic frame_t virus_frame();
     frame_t frame;
     int round;
     logic [31:0] pattern;
     round = virus_frames / 6;
     pattern = round % 2 == 0 ? 32'h55AA55AA : 32'hAA55AA55;
-    frame.tag = -1;
+    frame.tag = VIRUS_TAG;
     frame.hop = 0;
     frame.data = pattern;
     case (virus_frames % 6)
       0: begin frame.op = RING_WRITE; frame.addr = REG_CMD_BASE; end
       1: begin frame.op = RING_WRITE; frame.addr = REG_CMD_NEXT; frame.data = ~pattern; end
       2: begin frame.op = RING_WRITE; frame.addr = REG_SNAP; frame.data = 32'(round % LANES); end
-      3: begin frame.op = RING_READ; frame.addr = REG_COUNT0 + 8'(round % 8); end
-      4: begin frame.op = RING_READ; frame.addr = REG_CMD_BASE; end
+      3: begin frame.op = RING_READ; frame.addr = REG_CMD_BASE; frame.data = 0; end
+      4: begin frame.op = RING_READ; frame.addr = REG_COUNT0 + 8'(round % 8); frame.data = 0; end
       default: begin
         frame.op = RING_WRITE;
         frame.addr = 8'h55;
@@ -407,6 +421,47 @@ module quilotoa_rtx_tb;
     endcase
     virus_frames++;
     return frame;
+  endfunction
+
+  // Status of the virus frames
+  //
+  // A core access returns busy while the one before it is pending. For a snapshot
+  // that lasts from the edge that takes its last byte until the acknowledge has
+  // passed the ring's two-stage synchronizer and been taken, at most
+  // SNAP_PENDING_RING_CYCLES edges later. A status byte taken later must read done.
+  localparam longint SNAP_PENDING_RING_CYCLES = 4;
+
+  longint ring_cycle;
+  longint virus_snap_end;
+  int virus_core_accesses;
+  int virus_busy;
+  int virus_busy_allowed;
+
+  function automatic void virus_status(frame_t sent, logic [7:0] status);
+    bit core_access;
+    bit may_be_busy;
+    longint status_edge;
+    // The node took the status byte five edges and the last byte one edge before its return
+    status_edge = ring_cycle - 5;
+    core_access = (sent.op == RING_WRITE && (sent.addr == REG_SNAP || sent.addr == REG_CMD_EXEC)) ||
+                  (sent.op == RING_READ && sent.addr[7:3] == REG_COUNT0[7:3]);
+    may_be_busy = core_access && virus_snap_end >= 0 &&
+                  status_edge - virus_snap_end <= SNAP_PENDING_RING_CYCLES;
+    if (sent.hop != 0)
+      return;
+    if (core_access)
+      virus_core_accesses++;
+    if (may_be_busy)
+      virus_busy_allowed++;
+    if (status == 8'd2 && may_be_busy) begin
+      virus_busy++;
+    end else if (status != 8'd0) begin
+      board.fail($sformatf("virus frame %s %02x returned status %0d, %0d ring cycles after the last snapshot",
+                           sent.op == RING_READ ? "read" : "write", sent.addr, status,
+                           status_edge - virus_snap_end));
+    end
+    if (status == 8'd0 && sent.op == RING_WRITE && sent.addr == REG_SNAP)
+      virus_snap_end = ring_cycle - 1;
   endfunction
 
   always @(posedge ring_clk) begin
@@ -472,6 +527,8 @@ module quilotoa_rtx_tb;
       if (op != sent.op || hop != sent.hop || bytes[2] != 0 || data != sent.data)
         board.fail($sformatf("ring frame with op %0d changed in passing", sent.op));
     end
+    if (sent.tag == VIRUS_TAG)
+      virus_status(sent, bytes[2]);
     if (sent.tag >= 0) begin
       ring_status[sent.tag] = bytes[2];
       ring_value[sent.tag] = data;
@@ -480,6 +537,7 @@ module quilotoa_rtx_tb;
   endfunction
 
   always @(posedge ring_clk) begin
+    ring_cycle++;
     if (ring_watch) begin
       if (ring_out_valid)
         board.fail("ring_out_valid high while the ring is in reset");
@@ -991,70 +1049,173 @@ module quilotoa_rtx_tb;
 
   // Every lane inserting and draining back to back on two rows of opposite polarity
   //
+  // Each lane takes a NACK on one of its rows 0x55 and 0xAA and a trim on the other,
+  // in that order, every eight cycles, and drains both rows in the two issue slots
+  // that follow. Lanes 0 and 2 take their NACKs on row 0x55, lanes 1 and 3 on row
+  // 0xAA, so both streams alternate polarity from one record to the next.
+  //
   // Each NACK moves its slot's base by 16 and adds a loss at a fixed offset from
-  // the new base, and each drain takes 16 PSNs, so the four intervals of a row keep
-  // their offsets and every insert joins a pair. The offsets and loss lengths of
-  // rows 0x55 and 0xAA are chosen so that most stored bits differ between them, and
-  // the first record of a slot adds the losses that keep its lowest interval long.
+  // the new base, and each drain takes 16 PSNs, so the four intervals of a NACK row
+  // keep their offsets and every insert joins a pair. The offsets and loss lengths
+  // of the two polarities are chosen so that most stored bits differ between them,
+  // and the first record of a slot adds the losses that keep its lowest interval
+  // long. A trim row is never opened, so each trim of 16 PSNs finds it drained,
+  // sets a provisional base and is sent whole by the next drain, and the row's
+  // pending bit rises and falls once per round.
   task automatic test_virus();
     logic [7:0] row[2] = '{8'h55, 8'hAA};
     logic [23:0] first_base[2] = '{24'h555555, 24'hAAAAAA};
     logic [23:0] loss_offset[2] = '{24'h156F, 24'h2AC0};
     int loss_length[2] = '{8, 10};
     logic [23:0] next_offset[2] = '{24'h1595, 24'h2AEA};
+    logic [23:0] trim_base[2] = '{24'h554AAA, 24'hAAB555};
     int first_extra = 96;
-    // Take the lanes in an order that alternates polarity on the stream and in each lane
-    int lane_order[8] = '{0, 1, 2, 3, 1, 0, 3, 2};
-    int records[8];
-    int step;
+    int nacks[LANES];
+    int trims[LANES];
+    int nack_lane;
+    int trim_lane;
     longint start;
-    foreach (records[i])
-      records[i] = 0;
+    longint window_cycles;
+    foreach (nacks[i]) begin
+      nacks[i] = 0;
+      trims[i] = 0;
+    end
     virus_frames = 0;
+    virus_snap_end = -1;
+    virus_core_accesses = 0;
+    virus_busy = 0;
+    virus_busy_allowed = 0;
     ring_virus = 1;
     ring_filler = 1;
-    step = 0;
+    nack_lane = 0;
+    trim_lane = 0;
     start = cycle;
     while (cycle - start < 4000) begin
       @(posedge clk);
+
       // Power is measured once the lists and queues have filled
-      if (cycle - start == 500)
+      if (cycle - start == 500) begin
         $display("FIGURE power_window_start_ns %0.3f", $realtime);
+        virus_window(1);
+      end
+
+      // Queue the NACKs
       while (nack_queue.size() < 2) begin
-        int lane;
         int polarity;
-        int index;
         int slot;
         int count;
         logic [23:0] ack;
         logic [23:0] first;
-        lane = lane_order[step % 8];
-        polarity = step % 2;
-        index = lane * 2 + polarity;
-        slot = {row[polarity], 2'(lane)};
-        ack = first_base[polarity] + 24'(records[index] * 16);
+        polarity = nack_lane % 2;
+        slot = {row[polarity], 2'(nack_lane)};
+        ack = first_base[polarity] + 24'(nacks[nack_lane] * 16);
         first = ack + loss_offset[polarity];
         count = loss_length[polarity];
-        if (records[index] == 0) begin
+        if (nacks[nack_lane] == 0) begin
           first = first - 24'(first_extra);
           count = count + first_extra;
         end
         nack_queue.push_back(nack_word(slot, ack, first, count, ack + next_offset[polarity]));
-        records[index]++;
-        step++;
+        nacks[nack_lane]++;
+        nack_lane = (nack_lane + 1) % LANES;
       end
+
+      // Queue the trims on each lane's other row
+      while (trim_queue.size() < 2) begin
+        int polarity;
+        int slot;
+        polarity = 1 - trim_lane % 2;
+        slot = {row[polarity], 2'(trim_lane)};
+        trim_queue.push_back(trim_word(slot, trim_base[polarity] + 24'(trims[trim_lane] * 16), 16));
+        trims[trim_lane]++;
+        trim_lane = (trim_lane + 1) % LANES;
+      end
+
       if ((cycle - start) % 1000 == 0)
-        $display("cycle %0d: %0d NACKs, %0d bursts, %0d window updates, %0d ring frames", cycle,
-                 nacks_accepted, bursts_seen, windows_seen, ring_frames_done);
+        $display("cycle %0d: %0d NACKs, %0d trims, %0d bursts, %0d window updates, %0d ring frames",
+                 cycle, nacks_accepted, trims_accepted, bursts_seen, windows_seen, ring_frames_done);
     end
     $display("FIGURE power_window_end_ns %0.3f", $realtime);
+    window_cycles = cycle - start - 500;
+    virus_window(0);
     ring_filler = 0;
     ring_virus = 0;
     settle("power virus");
     wait_core_access();
     check_counters("power virus");
+    check_virus_sram(window_cycles);
+    check_virus_rows();
+    $display("virus ring: %0d core accesses, %0d busy, %0d within %0d ring cycles of a snapshot",
+             virus_core_accesses, virus_busy, virus_busy_allowed, SNAP_PENDING_RING_CYCLES);
   endtask
 
+  // Start or stop the window's counts a quarter period after the edge, so that
+  // the SRAM models count exactly the edges that the window holds
+  task automatic virus_window(bit on);
+    virus_watch = on;
+    fork
+      begin
+        #(period_ns / 4.0);
+        fakeram_access::counting = on;
+      end
+    join_none
+  endtask
+
+  // Every SRAM is enabled on every edge of the window, and no read repeats the row before it
+  task automatic check_virus_sram(longint window_cycles);
+    int found[string];
+    string failures[$];
+    foreach (fakeram_access::enabled[name]) begin
+      string kind;
+      string label;
+      int lane;
+      real share;
+      kind = name.substr(0, name.len() > 5 && name[4] == " " ? 3 : 4);
+      lane = lane_of(name);
+      label = $sformatf("%s%0d", kind, lane);
+      if (!(kind == "list" || kind == "state") || lane < 0 || found.exists(label)) begin
+        failures.push_back($sformatf("cannot name the SRAM %s", name));
+        continue;
+      end
+      found[label] = 1;
+      share = 100.0 * real'(fakeram_access::enabled[name]) / real'(window_cycles);
+      $display("FIGURE virus_sram_access_pct_%s %0.2f", label, share);
+      $display("%s: enabled on %0d of %0d edges, %0d reads of the row read before", label,
+               fakeram_access::enabled[name], window_cycles,
+               fakeram_access::same_row.exists(name) ? fakeram_access::same_row[name] : 0);
+      if (fakeram_access::enabled[name] < window_cycles)
+        failures.push_back($sformatf("SRAM %s enabled on %0.2f%% of the virus window's edges, below 100%%",
+                                     label, share));
+      if (fakeram_access::same_row.exists(name) && fakeram_access::same_row[name] != 0)
+        failures.push_back($sformatf("SRAM %s read the same row twice in a row %0d times in the virus window",
+                                     label, fakeram_access::same_row[name]));
+    end
+    if (found.num() != 2 * LANES)
+      failures.push_back($sformatf("%0d SRAMs counted in the virus window, expected %0d", found.num(),
+                                   2 * LANES));
+    foreach (failures[i]) begin
+      board.fail(failures[i]);
+      $error("%s", failures[i]);
+    end
+  endtask
+
+  // Each lane's bursts alternate between its two rows
+  function automatic void check_virus_rows();
+    $display("virus bursts: %0d in the window, %0d from the row of the lane's burst before",
+             virus_bursts, virus_row_repeats);
+    if (virus_bursts == 0 || virus_row_repeats != 0)
+      board.fail($sformatf("%0d of %0d virus bursts came from the row of their lane's burst before",
+                           virus_row_repeats, virus_bursts));
+  endfunction
+
+  // The lane number in an SRAM's instance name, in the RTL and in netlists
+  function automatic int lane_of(string name);
+    for (int i = 0; i + 6 < name.len(); i++)
+      if (name.substr(i, i + 4) == "lane[" && name[i + 5] >= "0" && name[i + 5] <= "3" &&
+          name[i + 6] == "]")
+        return name[i + 5] - "0";
+    return -1;
+  endfunction
   // Both streams offered every cycle on random slots, outputs always ready
   task automatic test_saturate();
     longint events_start;
@@ -1848,6 +2009,12 @@ module quilotoa_rtx_tb;
     ring_filler = 0;
     ring_virus = 0;
     virus_frames = 0;
+    ring_cycle = 0;
+    virus_watch = 0;
+    virus_bursts = 0;
+    virus_row_repeats = 0;
+    foreach (virus_last_row[i])
+      virus_last_row[i] = -1;
     ring_garbage = 1;
     ring_ignore = 1;
     ring_watch = 0;

@@ -1,5 +1,15 @@
 // Behavioural model of the 256x128 SRAM macro
 
+`ifndef FAKERAM_ACCESS
+`define FAKERAM_ACCESS
+// Access counts at the pins, read by the testbench in simulation of the RTL and of netlists
+package fakeram_access;
+  bit counting;
+  longint unsigned enabled[string];
+  longint unsigned same_row[string];
+endpackage
+`endif
+
 module fakeram_256x128 (
   rd_out,
   addr_in,
@@ -24,6 +34,28 @@ module fakeram_256x128 (
       rd_out <= mem[addr_in];
       if (we_in)
         mem[addr_in] <= wd_in;
+    end
+  end
+
+  // Count enabled edges, and reads of the row read before
+  string name;
+  logic [7:0] last_read;
+  bit read_before;
+
+  initial begin
+    name = {"list ", $sformatf("%m")};
+    read_before = 0;
+  end
+
+  always @(posedge clk) begin
+    if (fakeram_access::counting && ce_in === 1'b1) begin
+      fakeram_access::enabled[name]++;
+      if (we_in === 1'b0) begin
+        if (read_before && addr_in === last_read)
+          fakeram_access::same_row[name]++;
+        last_read = addr_in;
+        read_before = 1;
+      end
     end
   end
 
