@@ -456,9 +456,8 @@ module quilotoa_rtx_tb;
     if (status == 8'd2 && may_be_busy) begin
       virus_busy++;
     end else if (status != 8'd0) begin
-      board.fail($sformatf("virus frame %s %02x returned status %0d, %0d ring cycles after the last snapshot",
-                           sent.op == RING_READ ? "read" : "write", sent.addr, status,
-                           status_edge - virus_snap_end));
+      board.fail($sformatf("virus frame op %0d to %02x returned status %0d, %0d ring cycles after the last snapshot",
+                           sent.op, sent.addr, status, status_edge - virus_snap_end));
     end
     if (status == 8'd0 && sent.op == RING_WRITE && sent.addr == REG_SNAP)
       virus_snap_end = ring_cycle - 1;
@@ -1143,16 +1142,22 @@ module quilotoa_rtx_tb;
     settle("power virus");
     wait_core_access();
     check_counters("power virus");
-    check_virus_sram(window_cycles);
-    check_virus_rows();
     $display("virus ring: %0d core accesses, %0d busy, %0d within %0d ring cycles of a snapshot",
              virus_core_accesses, virus_busy, virus_busy_allowed, SNAP_PENDING_RING_CYCLES);
+    if (virus_core_accesses == 0)
+      board.fail("no virus core access returned");
+    check_virus_rows();
+    check_virus_sram(window_cycles);
   endtask
 
   // Start or stop the window's counts a quarter period after the edge, so that
   // the SRAM models count exactly the edges that the window holds
   task automatic virus_window(bit on);
     virus_watch = on;
+    if (on) begin
+      fakeram_access::enabled.delete();
+      fakeram_access::same_row.delete();
+    end
     fork
       begin
         #(period_ns / 4.0);
@@ -1193,10 +1198,10 @@ module quilotoa_rtx_tb;
     if (found.num() != 2 * LANES)
       failures.push_back($sformatf("%0d SRAMs counted in the virus window, expected %0d", found.num(),
                                    2 * LANES));
-    foreach (failures[i]) begin
+    foreach (failures[i])
       board.fail(failures[i]);
-      $error("%s", failures[i]);
-    end
+    if (failures.size() != 0)
+      $error("%0d SRAM checks of the virus window failed", failures.size());
   endtask
 
   // Each lane's bursts alternate between its two rows

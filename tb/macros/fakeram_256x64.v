@@ -4,7 +4,7 @@
 `define FAKERAM_ACCESS
 // Access counts at the pins, read by the testbench in simulation of the RTL and of netlists
 package fakeram_access;
-  bit counting;
+  bit counting = 0;
   longint unsigned enabled[string];
   longint unsigned same_row[string];
 endpackage
