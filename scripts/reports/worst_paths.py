@@ -44,12 +44,20 @@ def unit_of(point):
 
 
 def read_paths(report):
-    """Return (startpoint, endpoint, group, slack) for each path of a report."""
+    """Return (startpoint, endpoint pin, group, slack) for each path of a report."""
     if not report.is_file():
         sys.exit(f"FAIL missing report {report}")
     paths = []
     start = end = group = None
+    last_pin = None
     for line in report.read_text().splitlines():
+        pin = re.search(r"[\^v] (\S+) \(\w+\)\s*$", line)
+        if pin:
+            last_pin = pin.group(1)
+        if line.strip().endswith("data arrival time") and last_pin and end:
+            if last_pin.startswith(end.split()[0]) or "/" not in last_pin:
+                end = last_pin + end[len(end.split()[0]):]
+            last_pin = None
         if line.startswith("Startpoint:"):
             start = line.split(":", 1)[1].strip()
         elif line.startswith("Endpoint:"):
@@ -89,7 +97,7 @@ def main():
     print(".. list-table::")
     print("   :header-rows: 1")
     print()
-    for header in ("Mode, corner, check", "Startpoint", "Endpoint", "Slack (ps)", "Units (start, end)"):
+    for header in ("Mode, corner, check", "Startpoint", "Endpoint pin", "Slack (ps)", "Units (start, end)"):
         print(("   * - " if header.startswith("Mode") else "     - ") + header)
     for mode, corner, check, start, end, slack, start_unit, end_unit in rows:
         print(f"   * - {mode}, {corner}, {check}")
