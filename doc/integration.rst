@@ -10,11 +10,16 @@ its registers over the ring on its south edge. The ports and the record
 formats are given in the Quilotoa-RTX interface, and this guide adds what you
 need to place, feed, clock and test the block in the NIC top level.
 
-Unless a figure names another run, it comes from the whole sign-off run
-``signoff_second`` (commit 568d1ec), which gave SIGNOFF PASS. The clock
-figures were measured again on the routed database of that run, as the
-section on clocks describes. Figures that rest on the SRAMs' typical-only
-views are estimates and are marked so.
+You receive release 1.0. Its routed database was built by ``make signoff``
+from a clean checkout of commit 2a4ab5f, which gave SIGNOFF PASS (run
+``signoff_clean``), and the timing, power and IR figures below come from that
+run unless they name another. The pins, the grid, the clock tree and the scan
+chains were measured on the database of the earlier whole run
+``signoff_second`` (commit 568d1ec). The release database differs from it
+only in the hold buffers that the last change stage of the layout adds, and
+its pin placement, scan chain file and clock figures are the same (compared
+on both). Figures that rest on the SRAMs' typical-only views are estimates
+and are marked so.
 
 Outline
 -------
@@ -323,9 +328,9 @@ The limits are 350 ps of insertion delay and 80 ps of skew at each corner, and
 59 ps (5% of the period) between a port register and the mean. The
 ``check-clock`` figures come from ``make check-clock
 CHECKS_DIR=build/checks_clock`` on the routed database of ``signoff_second``.
-The sign-off report of the same run gives a mean clock arrival of 214.4 ps at
-SS, 159.7 ps at TT and 129.6 ps at FF, and port registers at most 10.6 ps from
-it. The sign-off extracts the routed database again with different settings
+The sign-off report of ``signoff_clean`` gives a mean clock arrival of
+214.3 ps at SS, 159.7 ps at TT and 129.6 ps at FF, and port registers at most
+10.6 ps from it. The sign-off extracts the routed database again with different settings
 and counts a different set of port registers (442), so its figures differ from
 the check's by up to 9 ps. The check's figures are taken on the SPEF that you
 receive, and are the ones your timing at the top will reproduce.
@@ -619,7 +624,7 @@ Views
 
 You receive the views in ``build/quilotoa_rtx/handoff/``, which ``make
 handoff`` fills from the final database, with a manifest of their SHA-256
-sums. All come from the routed database of ``signoff_second``.
+sums. All come from the routed database of ``signoff_clean``.
 
 .. list-table::
    :header-rows: 1
@@ -657,6 +662,16 @@ sums. All come from the routed database of ``signoff_second``.
 
 The timing models hold the functional mode only. To time the shift mode at
 the top, use the netlist and SPEF with the shift constraints.
+
+Each model's port arcs (setup and hold at the inputs, clock to output at the
+outputs) agree with flat timing of the routed database at the same corner
+within 1 ps for every port group at SS, TT and FF (``check-timing-model``,
+limit 5 ps). The models are written without the analysis derates, so apply
+your own derates to them. A reset input's arc is a recovery check against the
+model's clock pin, because a Liberty arc can't ignore clock latency as the
+block's maximum delay on the reset pins does. On the release database
+sign-off found +41.4 ps of setup slack in ``func`` at SS and +13.8 ps of hold
+slack at FF.
 
 Both modes share the structure below and differ in their periods and case
 analysis.
@@ -738,7 +753,7 @@ The ready inputs are the tightest paths at the ports, because each is the
 load enable of its stream's output register. The Quilotoa-RTX specification
 gives the split of each interface (Timing).
 
-The constraints hold three exceptions, each in both modes:
+The constraints hold these exceptions, each in both modes:
 
 .. list-table::
    :header-rows: 1
@@ -762,13 +777,16 @@ There are no multicycle paths and no other false paths.
 Power and IR drop
 -----------------
 
-The figures below come from the record of ``signoff_second`` (commit
-568d1ec), at TT. Both workloads are measured over the
-window that the bench prints, from the point where the lists and queues have
-filled to the end of the offered traffic (4,116 ns for the virus). The virus
-runs all lanes inserting and draining back to back with each SRAM accessed
-each cycle and the ring shifting, and the sustained workload carries
-1,000 loss events and 562 bursts every 1,000 cycles.
+The virus figures come from the sign-off run ``signoff_clean`` and the
+sustained ones from the project check ``check-ir-sustained`` on the same
+database, all at TT. Both workloads are measured over the window that the
+bench prints, from the point where the lists and queues have filled to the
+end of the offered traffic (4,116 ns for the virus). The virus runs all lanes
+inserting and draining back to back on alternating-polarity PSNs, with every
+SRAM accessed in every cycle of the window and the ring shifting, and the
+sustained workload carries 1,000 loss events and 562 bursts every 1,000
+cycles. The record of IR results for both workloads gives the details and
+the drop maps.
 
 .. list-table::
    :header-rows: 1
@@ -779,37 +797,47 @@ each cycle and the ring shifting, and the sustained workload carries
      - Sustained
      - Source
    * - Power, SRAMs included
-     - 61.1 mW
-     - 31.4 mW
+     - 58.9 mW
+     - 50.8 mW
      - sign-off power, ``check-ir-sustained``
-   * - SRAMs (estimate)
-     - 38.8 mW
-     - 15.0 mW
+   * - SRAMs (estimate: stated access power and Liberty power)
+     - 38.7 mW
+     - 34.4 mW
      - the same
    * - Standard cells
-     - 22.3 mW (clock 4.1, registers 8.4, logic 9.8)
+     - 20.2 mW (clock 4.1, registers 7.8, logic 8.3)
      - 16.4 mW
      - the same
    * - Standard cells, from the RTL activity
-     - 25.44 mW
-     - 16.37 mW
-     - ``check-power-ratio`` (ratio 1.554, at least 1.25)
+     - 25.17 mW
+     - 16.38 mW
+     - ``check-power-ratio`` (ratio 1.537, at least 1.25)
    * - Static drop, VDD
-     - 1.13% (7.9 mV)
-     - 0.87% (6.1 mV)
+     - 1.10% (7.71 mV)
+     - 1.22% (8.52 mV)
      - sign-off ir, ``check-ir-sustained``
    * - Static drop, VSS
-     - 1.02% (7.2 mV)
-     -
-     - sign-off ir
+     - 0.98% (6.86 mV)
+     - 1.13% (7.94 mV)
+     - sign-off ir, ``check-ir-sustained``
 
-The limit is a static drop of 2.5% per rail at the virus power, which is 3%
-at 1.2 times that power. The worst VDD drop lies at the clock buffer of lane
-1's list SRAM (85.0, 166.1 um), under the north edge, and the worst VSS drop
-near (124.1, 132.3 um). The sign-off and the project's power check take the
-activity in different ways (the check sets the RTL registers' activity on the
-netlist and propagates it through the logic), so their standard-cell figures
-differ.
+The limit is a static drop of 3% per rail at 1.2 times the virus power, which
+is 2.5% at the virus power. At 1.2 times the virus power the block's own drop,
+from the bump pads to the cells, is 9.25 mV (1.32%) on VDD and 8.24 mV (1.18%)
+on VSS, 44% and 39% of the limit. That leaves 11.75 mV on VDD and 12.76 mV on
+VSS for the package and the grid above the bumps. Budget your own drop
+against these figures, because the drops of the levels add.
+
+The worst virus drop on both rails lies at the clock buffer of lane 1's list
+SRAM (85.0, 166.1 um), under the north edge, where the strip above the top
+bump row (y = 125 um) is fed from below only. The sustained workload's worst
+points are the supply pins of the lane 2 and lane 1 state SRAMs. Its drop is
+higher than the virus drop although its power is lower, because the
+project's solver reads 16% to 20% more drop per milliwatt than sign-off's, so
+take the sustained figures as an upper bound. The sign-off and the project's
+power check take the activity in different ways (the check sets the RTL
+registers' activity on the netlist and propagates it through the logic), so
+their standard-cell figures differ.
 
 .. figure:: ir_virus.png
    :width: 400
@@ -835,7 +863,7 @@ The following figures rest on estimates:
 - The SRAM power counts a stated access power of 3.0 mW for each list SRAM
   and 1.8 mW for each state SRAM at full access rate, 19.2 mW for the eight.
   The power that the SRAMs' Liberty gives comes on top of it, which is why
-  the virus figure reaches 38.8 mW, so the SRAM power and the drop near the
+  the virus figure reaches 38.7 mW, so the SRAM power and the drop near the
   SRAMs are likely counted high.
 - Activity comes from simulation without cell delays, so glitch power is left
   out.

@@ -12,10 +12,11 @@ limit the block uses, so that the top level can budget the rest.
 Setup
 -----
 
-Both workloads were solved on the routed database of the whole sign-off run
-``signoff_second`` (commit 568d1ec, SIGNOFF PASS, output folder
-``signoff_final``). The DEF and the feed points are the ones that the run
-judged (``6_final.def`` with sha256 ``b02dee21...``, and
+Both workloads were solved on the routed database of release 1.0. The whole
+sign-off run that judged it (``signoff_third``, commit c8298cf, SIGNOFF PASS)
+was made in the working tree, and the clean-checkout runs ``signoff_clean``
+and ``release_1_0`` rebuilt the same database from commit 2a4ab5f. The DEF and
+the feed points are the ones that the run judged (``6_final.def`` and
 ``signoff/quilotoa_rtx.power.toml``).
 
 - The virus figures are sign-off's own, from its power and ir checks. Its ir
@@ -24,10 +25,10 @@ judged (``6_final.def`` with sha256 ``b02dee21...``, and
 - The sustained figures come from the project check ``check-ir-sustained``
   with the solver's own voltage files.
 
-Both maps and all the figures below were made by one command, on commit
-ac3f846, in about 12 minutes::
+Both maps and all the figures below were made by one command, in about 12
+minutes, with the sign-off run's output in its default folder::
 
-   make ir-report SIGNOFF_DIR=/var/cache/qrtx/build/signoff_final CHECKS_DIR=build/checks
+   make ir-report CHECKS_DIR=build/checks_ir
 
 The share of the limit is 1.2 times the drop over 3%, which equals the drop
 over 2.5% at the workload's own power.
@@ -35,9 +36,10 @@ over 2.5% at the workload's own power.
 Virus workload (sign-off)
 -------------------------
 
-The power is 61.1 mW at TT over the virus window (964 to 5,080 ns): 22.3 mW
-in the standard cells and 38.8 mW in the SRAMs. The SRAM figure is the
-stated access power (19.2 mW) plus the SRAMs' Liberty power (19.6 mW).
+The power is 58.9 mW at TT over the virus window (964 to 5,080 ns): 20.2 mW
+in the standard cells and 38.7 mW in the SRAMs. The SRAM figure is the
+stated access power (19.2 mW, every SRAM accessed in every cycle of the
+window) plus the SRAMs' Liberty power (19.5 mW).
 
 .. list-table::
    :header-rows: 1
@@ -48,18 +50,17 @@ stated access power (19.2 mW) plus the SRAMs' Liberty power (19.6 mW).
      - Nearest bump of the rail
      - Share of the limit
    * - VDD
-     - 7.91 mV, 1.130%
+     - 7.71 mV, 1.101%
      - (84.996, 166.050), the clock buffer of the lane 1 list SRAM, in the
        channel between the lane 0 and lane 1 columns, 2.6 um left of the lane 1
        list SRAM and 1.3 um below the die's top edge
      - (125, 125), 57.3 um
-     - 45.2%
+     - 44.0%
    * - VSS
-     - 7.17 mV, 1.025%
-     - (124.065, 132.300), cell ``hold13854``, in the channel between the lane 2
-       and lane 3 columns, 2.4 um right of the lane 2 list SRAM
-     - (75, 125), 49.6 um
-     - 41.0%
+     - 6.86 mV, 0.981%
+     - (84.996, 165.780), the same clock buffer
+     - (75, 125), 42.0 um
+     - 39.2%
 
 .. image:: ../doc/ir_virus.png
    :width: 600
@@ -71,11 +72,16 @@ y = 125 um and the die ends at 167.4 um, so the strip above that row is fed
 from below only. The lowest drop, under 1 mV, is found next to the bumps of
 the bottom row.
 
-Sign-off's own lines agree with the voltage files to the last printed digit
-(``report.json``, ir check)::
+Sign-off's own lines (``report.json``, ir check)::
 
-   drop/VDD  1.1304 % (at most 2.5), 7.91 mV at clkbuf_sram_g_lane_1_u_lane_g_pair_0_u_list_ram_u_macro10253 (84.996, 166.05)
-   drop/VSS  1.0247 % (at most 2.5), 7.17 mV at hold13854 (124.065, 132.3)
+   drop/VDD  1.1011 % (at most 2.5), 7.71 mV at clkbuf_sram_g_lane_1_u_lane_g_pair_0_u_list_ram_u_macro10253 (84.996, 166.05)
+   drop/VSS  0.98057 % (at most 2.5), 6.86 mV at clkbuf_sram_g_lane_1_u_lane_g_pair_0_u_list_ram_u_macro10253 (84.996, 165.78)
+
+The earlier virus run of ``signoff_second`` drew 61.1 mW and dropped 7.91 mV
+on VDD and 7.17 mV on VSS. The present virus accesses every SRAM in every
+cycle and sends trims as well as NACKs, and the change stage of the layout
+adds 1,368 fewer hold buffers. The standard cells draw 2.1 mW less than
+then.
 
 Sustained workload (project check)
 ----------------------------------
@@ -126,9 +132,9 @@ Solvers compared
 
 The sustained drop is higher than the virus drop although its power is
 lower, because the two come from different solvers. To measure how far they
-agree, the project check was also run once on the virus
-(``check_ir_sustained.py --workload virus``, commit dacd154), which is not
-part of ``make ir-report``:
+agree, the project check was also run once on the earlier virus and database
+of ``signoff_second`` (``check_ir_sustained.py --workload virus``, commit
+dacd154), which is not part of ``make ir-report``:
 
 .. list-table::
    :header-rows: 1
@@ -162,10 +168,12 @@ would be about 7.0 mV on sign-off's solver.
 Budget for the top level
 ------------------------
 
-At 1.2 times the virus power, the block's own drop is 9.50 mV (1.36%) on VDD
-and 8.61 mV (1.23%) on VSS, from the bump pads to the cells. This leaves
-11.5 mV (1.64%) on VDD and 12.4 mV (1.77%) on VSS for the package and the
-grid above the bumps.
+At 1.2 times the virus power, the block's own drop is 9.25 mV (1.32%) on VDD
+and 8.24 mV (1.18%) on VSS, from the bump pads to the cells, which is 44% and
+39% of the 3% limit. This leaves 11.75 mV (1.68%) on VDD and 12.76 mV (1.82%)
+on VSS for the package and the grid above the bumps. The sustained workload
+would use 48.7% and 45.4% of the limit by the project's solver, which reads
+high (see above).
 
 Not checked
 -----------
@@ -179,6 +187,4 @@ Not checked
   sign-off writes the current of each segment.
 - The sustained activity comes from the RTL run set on the netlist by name,
   so glitches are not counted.
-- The virus run in the testbench is being rewritten, so the virus power and
-  both maps must be made again with ``make ir-report`` after the next whole
-  sign-off run.
+- The solvers were compared on the earlier virus only.
