@@ -56,3 +56,36 @@ Each run's record stands beside this table.
      - 0
      - 0
      - 18,895
+   * - ``hold_buffers``
+     - change stage fixes, then ``slack``, ``electrical`` and ``corners``
+     - +41.4
+     - 0
+     - +13.8 (FF)
+     - 
+     - 
+     - 18,784
+   * - ``timing_model``
+     - hand-off timing models against flat timing
+     - within 1 ps of flat timing
+     - 
+     - within 1 ps of flat timing
+     - 
+     - 
+     - 
+   * - ``signoff_third``
+     - whole sign-off with ``--record`` after the change stage fixes and the
+       new virus
+     - +41.4
+     - 0
+     - +13.8 (FF)
+     - 0
+     - 0
+     - 18,784
+   * - ``ir_both``
+     - static IR drop of the virus and sustained workloads
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
