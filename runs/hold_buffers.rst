@@ -346,9 +346,11 @@ Not checked
 
 - Only the FF corner was compared endpoint by endpoint. The flow also repairs
   hold at SS, where sign-off keeps over 34 ps.
-- The new database has not had a whole sign-off run. Routing, DRC, the
-  gate-level simulations, power and IR drop, and the project's own checks were
-  not run on it, so it does not replace ``signoff_second``.
+- When this record was written the new database had had no whole sign-off
+  run. It had one later: the same database, rebuilt from a clean checkout of
+  commit 2a4ab5f, gave SIGNOFF PASS with +13.8 ps of hold at FF and +41.4 ps
+  of setup in ``func`` at SS (runs ``signoff_third``, ``signoff_clean`` and
+  ``release_1_0``), and the project's own checks passed on it.
 - The clock tree and global route stages still pad endpoints on estimated
   wires (525 buffers at global route for 218 endpoints inside the margin).
   That padding covers the drop from global route to detailed route (+15.0 to
