@@ -89,3 +89,20 @@ Each run's record stands beside this table.
      - 
      - 
      - 
+   * - ``signoff_clean``
+     - ``make signoff`` from a clean checkout: synthesis to GDS, whole
+       sign-off and the project's checks
+     - +41.4
+     - 0
+     - +13.8 (FF)
+     - 0
+     - 0
+     - 18,784
+   * - ``release_1_0``
+     - whole sign-off with ``--release`` from a second clean checkout
+     - +41.4
+     - 0
+     - +13.8 (FF)
+     - 0
+     - 0
+     - 18,784

@@ -250,3 +250,13 @@ group, for example::
 The models written with the router's default serve as a second bad input,
 and the check failed on them at every corner (see Results). The other
 checks' cases in ``check-cases`` were not run.
+
+On the release database
+-----------------------
+
+The release database (run ``signoff_clean``, commit 2a4ab5f) differs from the
+one above only in the change stage's hold buffers, and its views were built
+with the fix in place. ``make check-timing-model`` in that run passed at SS,
+TT and FF. The largest difference in any port group was +0.97 ps (the scan
+ports of ``clk`` at SS), and the port groups of the core interfaces and the
+ring were within +0.85 ps at SS, +0.50 ps at TT and +0.42 ps at FF.
