@@ -97,22 +97,100 @@ proc check_supplies {stage} {
 }
 
 # Keep every port but the clock on its side
-proc place_ports {} {
-  foreach {side patterns} $::pin_sides {
-    set names {}
-    foreach pattern $patterns {
-      foreach port [get_ports $pattern] {
-        lappend names [get_full_name $port]
+# Expand the pin plan into {name group edge layer offset}, with the offset along the edge in database units
+proc read_pin_plan {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pins {}
+  set stream [open $::pin_plan_file]
+  while {[gets $stream line] >= 0} {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] == 0 || [string index [lindex $fields 0] 0] eq "#"} {
+      continue
+    }
+    if {[llength $fields] < 6} {
+      error "pin plan: short line: $line"
+    }
+    lassign $fields group edge layer first pitch
+    set index 0
+    foreach item [lrange $fields 5 end] {
+      set names [list $item]
+      if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $item -> base from to]} {
+        set step [expr {$to >= $from ? 1 : -1}]
+        set names {}
+        for {set bit $from} {$bit != $to + $step} {incr bit $step} {
+          lappend names "$base\[$bit\]"
+        }
+      }
+      foreach name $names {
+        set offset [expr {round(($first + $index * $pitch) * $dbu)}]
+        lappend pins [list $name $group $edge $layer $offset]
+        incr index
       }
     }
-    if {[llength $names] == 0} {
-      error "no port matches $patterns"
-    }
-    set_io_pin_constraint -pin_names $names -region $side:*
-    puts "Pins: [llength $names] on the $side edge"
   }
-  place_pins -hor_layers $::pin_layer_horizontal -ver_layers $::pin_layer_vertical \
-    -min_distance 2 -min_distance_in_tracks
+  close $stream
+  return $pins
+}
+
+# Place every port where the pin plan puts it, fixed
+# The plan must name each signal port once, on its side and on a track of its layer.
+proc apply_pin_plan {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set placed {}
+  set counts {}
+  foreach pin [read_pin_plan] {
+    lassign $pin name group edge layer offset
+    if {[dict exists $placed $name]} {
+      error "pin plan: $name is planned twice"
+    }
+    if {[$block findBTerm $name] == "NULL"} {
+      error "pin plan: no port $name"
+    }
+    set patterns [expr {$name eq $::clock_port ? [list $::clock_port] : [dict get $::pin_sides $edge]}]
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      error "pin plan: $name is planned on the $edge edge"
+    }
+    set tracks [$block findTrackGrid [$tech findLayer $layer]]
+    set grid [expr {$edge eq "bottom" ? [$tracks getGridX] : [$tracks getGridY]}]
+    if {[lsearch -exact -integer -sorted $grid $offset] < 0} {
+      error "pin plan: $name at [expr {double($offset) / $dbu}] um is off the $layer tracks"
+    }
+    switch $edge {
+      left {
+        set location [list [$die xMin] $offset]
+        set size [list $::pin_depth $::pin_width]
+      }
+      right {
+        set location [list [$die xMax] $offset]
+        set size [list $::pin_depth $::pin_width]
+      }
+      bottom {
+        set location [list $offset [$die yMin]]
+        set size [list $::pin_width $::pin_depth]
+      }
+    }
+    set location [lmap value $location { expr {double($value) / $dbu} }]
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    dict set placed $name 1
+    dict incr counts $edge
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $placed [$bterm getName]]} {
+      error "pin plan: port [$bterm getName] is not planned"
+    }
+  }
+  dict for {edge count} $counts {
+    puts "Pins: $count fixed on the $edge edge"
+  }
 }
 
 proc report_setup {title {paths 5}} {

@@ -217,10 +217,7 @@ tapcell -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo \
   -row_min_width $min_row_piece -row_min_height $min_row_piece
 
-# Put the clock at the centre of the south edge
-set clock_x [snap [expr {$die_width / 2}] 0.048 0.012]
-place_pin -pin_name $clock_port -layer $pin_layer_vertical -location [list $clock_x 0] -force_to_die_boundary
-
-place_ports
+# Fix the pins where the pin plan puts them
+apply_pin_plan
 
 save_stage 2_1_floorplan

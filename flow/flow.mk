@@ -42,7 +42,7 @@ define run_stage
 	fi
 endef
 
-$(FLOW_RESULTS)/2_1_floorplan.odb: $(call stamp,$(FLOW_COMMON) flow/floorplan.tcl $(SYNTH_NETLIST) $(FLOW_SDC))
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(call stamp,$(FLOW_COMMON) flow/floorplan.tcl flow/pin_plan.tsv $(SYNTH_NETLIST) $(FLOW_SDC))
 	$(call run_stage,floorplan,2_1_floorplan)
 
 $(FLOW_RESULTS)/2_2_pdn.odb $(FLOW_RESULTS)/power_sources.toml &: $(FLOW_RESULTS)/2_1_floorplan.odb $(call stamp,$(FLOW_COMMON) flow/pdn.tcl)

@@ -3,10 +3,6 @@
 source [file join [file dirname [info script]] common.tcl]
 open_stage 2_3_scan_swap
 
-# Place the pins again against a first spread of the cells
-global_placement -skip_io -density $place_density -random_seed $place_seed
-place_ports
-
 # Place for timing and routing room
 global_placement -timing_driven -routability_driven \
   -density $place_density -random_seed $place_seed

@@ -74,8 +74,9 @@ set pin_sides {
   bottom {ring_* scan_* test_mode rst_n ring_rst_n}
 }
 set clock_port clk
-set pin_layer_horizontal M4
-set pin_layer_vertical M5
+set pin_plan_file [file join [file dirname [info script]] pin_plan.tsv]
+set pin_depth 0.084
+set pin_width 0.024
 
 # Power grid
 set supply_nets {VDD VSS}
