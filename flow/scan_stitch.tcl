@@ -133,8 +133,22 @@ for {set spare [expr {$scan_chain_count - [dict size $domains]}]} {$spare > 0} {
 }
 
 # Order each chain by location
-# Each chain takes an equal share of its clock's flops as a band across the core, and runs
-# through the band in narrow rows, west to east and back.
+# Each chain takes an equal share of its clock's flops as a band from west to
+# east, so that chain k of a clock lies west of chain k + 1. The chain climbs
+# the west half of its band in narrow rows and comes down the east half, so
+# both ends lie at the bottom edge, where the pin plan puts its scan pair.
+proc climb {items bottom row_pitch descending} {
+  set keyed {}
+  foreach item $items {
+    lassign $item inst x y
+    set row [expr {($y - $bottom) / $row_pitch}]
+    set key [expr {$row % 2 == 0 ? $x : -$x}]
+    lappend keyed [list $inst $row $key]
+  }
+  set rows [lsort -integer -index 1 {*}[expr {$descending ? "-decreasing" : ""}] [lsort -integer -index 2 $keyed]]
+  return [lmap item $rows { lindex $item 0 }]
+}
+
 set row_pitch [expr {round($scan_row_pitch * [$block getDbUnitsPerMicron])}]
 set chains {}
 dict for {clock flops} $domains {
@@ -143,24 +157,16 @@ dict for {clock flops} $domains {
   foreach inst $flops {
     lappend placed [list $inst {*}[centre $inst]]
   }
-  set placed [lsort -integer -index 2 $placed]
+  set placed [lsort -integer -index 1 $placed]
   set size [llength $placed]
   for {set k 0} {$k < $count} {incr k} {
     set first [expr {$k * $size / $count}]
     set last [expr {($k + 1) * $size / $count - 1}]
     set band [lrange $placed $first $last]
-    set bottom [lindex $band 0 2]
-    set keyed {}
-    foreach item $band {
-      lassign $item inst x y
-      set row [expr {($y - $bottom) / $row_pitch}]
-      set key [expr {$row % 2 == 0 ? $x : -$x}]
-      lappend keyed [list $inst $row $key]
-    }
-    set order {}
-    foreach item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
-      lappend order [lindex $item 0]
-    }
+    set half [expr {[llength $band] / 2}]
+    set bottom [lindex [lsort -integer -index 2 $band] 0 2]
+    set order [concat [climb [lrange $band 0 [expr {$half - 1}]] $bottom $row_pitch 0] \
+      [climb [lrange $band $half end] $bottom $row_pitch 1]]
     lappend chains [list $clock $order]
   }
 }
