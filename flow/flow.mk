@@ -79,7 +79,16 @@ floorplan-check: $(PLACED) $(FLOW_RESULTS)/2_3_scan_swap.def floorplan-check-bad
 	@echo "Floorplan check on $(FLOW_RESULTS)/3_3_detail_place.def"
 	@CHECK_CASE= $(CHECK_FLOORPLAN) > $(FLOW_LOGS)/floorplan_check.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL|Floorplan check)' $(FLOW_LOGS)/floorplan_check.log || tail -n 20 $(FLOW_LOGS)/floorplan_check.log; \
-	exit $$status
+	[ $$status -eq 0 ] || exit $$status; \
+	echo "Pin plan check on $(FLOW_RESULTS)/3_3_detail_place.def"; \
+	python3 scripts/checks/check_pin_plan.py $(FLOW_RESULTS)/3_3_detail_place.def --doc doc/pin_plan.rst \
+		> $(FLOW_LOGS)/pin_plan_check.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)' $(FLOW_LOGS)/pin_plan_check.log | head -n 5; \
+	[ $$status -eq 0 ] || exit $$status; \
+	python3 scripts/checks/check_pin_plan.py tests/cases/pins_moved.def > $(FLOW_LOGS)/pin_plan_bad.log 2>&1 \
+		&& { echo "Bad case: the pin plan check passed a moved pin"; exit 1; }; \
+	tail -n 1 $(FLOW_LOGS)/pin_plan_bad.log | grep -qx FAIL || { echo "Bad case: the pin plan check did not judge"; exit 1; }; \
+	echo "Bad case: the pin plan check failed a moved pin as it must"
 
 floorplan-check-bad: $(PLACED) $(FLOW_RESULTS)/2_3_scan_swap.def
 	@mkdir -p $(FLOW_LOGS)

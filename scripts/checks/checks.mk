@@ -17,9 +17,9 @@ SIGNOFF_REPORT ?= build/signoff/quilotoa_rtx/report.json
 POWER_SOURCES ?= $(CHECKS_STAGES)/power_sources.toml
 
 PROJECT_CHECKS := check-scan-shift check-fourstate check-clock check-vt-share check-utilization \
-	check-power-ratio check-ir-sustained check-timing-model
+	check-power-ratio check-ir-sustained check-timing-model check-pin-plan
 
-.PHONY: checks check-cases $(PROJECT_CHECKS)
+.PHONY: checks check-cases pin-table $(PROJECT_CHECKS)
 
 checks: $(PROJECT_CHECKS)
 
@@ -53,6 +53,15 @@ check-ir-sustained:
 
 check-timing-model:
 	$(CHECKS_PYTHON) $(CHECKS)/check_timing_model.py $(FINAL_DEF)
+
+# Pins of the final layout and the integration notes' table against the pin plan
+PIN_TABLE := doc/pin_plan.rst
+
+check-pin-plan:
+	$(CHECKS_PYTHON) $(CHECKS)/check_pin_plan.py $(FINAL_DEF) --doc $(PIN_TABLE)
+
+pin-table:
+	$(CHECKS_PYTHON) scripts/pins/pin_table.py $(PIN_TABLE)
 
 # Each check must fail on its bad case
 #
@@ -91,4 +100,5 @@ check-cases:
 		$(CHECKS_DIR_CASES)/timing_model_late_clock_SS.lib
 	$(call expect_fail,timing_model_late_clock,$(CHECKS_PYTHON) $(CHECKS)/check_timing_model.py $(FINAL_DEF) \
 		--model $(abspath $(CHECKS_DIR_CASES))/timing_model_late_clock_{corner}.lib --corners SS)
+	$(call expect_fail,pins_moved,$(CHECKS_PYTHON) $(CHECKS)/check_pin_plan.py $(CHECKS_CASES)/pins_moved.def)
 	@echo "check-cases: every check failed on its bad case"
