@@ -36,6 +36,7 @@ include scripts/checks/checks.mk
 include scripts/handoff/handoff.mk
 include scripts/reports/hold.mk
 include scripts/reports/ir.mk
+include scripts/reports/ports.mk
 endif
 
 # Content stamps
