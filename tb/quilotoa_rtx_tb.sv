@@ -1965,8 +1965,8 @@ module quilotoa_rtx_tb;
     board.trace_slot = trace_slot;
     rng = new(longint'(seed));
 
-    rst_n = 0;
-    ring_rst_n = 0;
+    rst_n = 1;
+    ring_rst_n = 1;
     nack_valid = 0;
     nack_data = 0;
     trim_valid = 0;
@@ -2039,6 +2039,13 @@ module quilotoa_rtx_tb;
     max_count = 1;
     foreach (sender[i])
       init_sender(i, 0);
+
+    // Lower both resets after time 0, before the first clock edge. A reset
+    // that is already low at time 0 makes no falling edge, so the reset
+    // synchronizers would keep their start values until the first clock edge.
+    #(period_ns / 4.0);
+    rst_n = 0;
+    ring_rst_n = 0;
 
     // The reset acts at the first edge, so watching starts at the second
     @(posedge clk);
