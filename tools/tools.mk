@@ -65,3 +65,20 @@ $(EQUIV_PASS): $(EQUIV_STAMP)
 	@touch $@
 
 EQUIV_INPUTS = $(EQUIV_NETLIST) $(SYNTH_HINTS)/hints.lec $(RTL_FILES) $(EQUIV_JOB) tools/strip_ports.py tools/tools.mk
+
+# Testbench from random register start values
+#
+# The RTL instantiates the kit's clock gate, so the kit's own model of it is
+# read ahead of the design.
+KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+RANDOM_START_SEEDS ?= 1 2 3 4 5 6 7 8
+RANDOM_START_RUNS ?= test=directed test=first_burst test=core_reset test=ring_reset
+RANDOM_START_DIR ?= $(BUILD_DIR)/random_start
+
+random_start = tools/random_start.sh $(1) $(THREADS) "$(RANDOM_START_SEEDS)" "$(RANDOM_START_RUNS)" \
+	$(KIT_CELL_MODELS) $(2) $(wildcard tb/macros/*.v) $(BENCH_FILES)
+
+.PHONY: bench-random-start
+
+bench-random-start:
+	@$(call random_start,$(RANDOM_START_DIR),$(RTL_FILES))
