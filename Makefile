@@ -80,8 +80,8 @@ $(BUILD_DIR)/early.pass: $(BUILD_DIR)/early.inputs
 		status=$$?; grep -vE '^PASS' $(BUILD_DIR)/early.log; exit $$status
 	touch $@
 
-# Testbench on the RTL, with coverage and mutants
-bench: $(BUILD_DIR)/bench.pass
+# Testbench on the RTL, with coverage and mutants, then from random start values
+bench: $(BUILD_DIR)/bench.pass bench-random-start
 
 $(BUILD_DIR)/bench.pass: $(BUILD_DIR)/bench.inputs
 	@rm -f $@

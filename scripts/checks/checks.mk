@@ -86,6 +86,8 @@ check-cases:
 		--netlist $(CHECKS_CASES)/fourstate_unreset.v --cycles 200)
 	$(call expect_fail,clock_skewed,$(CHECKS_PYTHON) $(CHECKS)/check_clock.py $(CHECKS_CASES)/clock_skewed.def \
 		--sdc $(CHECKS_CASES)/clock_skewed.sdc --parasitics placement)
+	$(call expect_fail,random_start_unreset,$(call random_start,$(CHECKS_DIR_CASES)/random_start, \
+		$(filter-out rtl/qrtx_out_stream.sv,$(RTL_FILES)) $(CHECKS_CASES)/random_start_unreset.sv))
 	$(call expect_fail,vt_slvt_heavy,$(CHECKS_PYTHON) $(CHECKS)/check_vt_share.py $(CHECKS_CASES)/vt_slvt_heavy.v)
 	$(call expect_fail,utilization_loose,$(CHECKS_PYTHON) $(CHECKS)/check_utilization.py \
 		$(CHECKS_CASES)/utilization_loose.def)
