@@ -1,19 +1,21 @@
 # Quilotoa-RTX sign-off
 
-include = ["signoff/quilotoa_rtx.limits.toml", "signoff/quilotoa_rtx.power.toml"]
+include = ["signoff/quilotoa_rtx.limits.toml", "signoff/quilotoa_rtx.power.toml",
+           "signoff/quilotoa_rtx.$workload.toml"]
 design = "design.json"
+
+# The virus is signed off. The sustained workload is judged by power and ir
+# alone: signoff run signoff/quilotoa_rtx.toml -D workload=sustained --only power,ir
+[vars]
+workload = "virus"
 
 [files]
 synth = "build/quilotoa_rtx/1_synth.v"
 def = "build/quilotoa_rtx/6_final.def"
 gds = "build/quilotoa_rtx/6_final.gds"
 
-# Power of the virus run, with the SRAMs' estimated power at full access rate
+# SRAMs' estimated power at full access rate, in both workloads
 [power]
-workload = "test=virus"
-# Measure the virus once its lists and queues have filled
-from_ns = "power_window_start_ns"
-to_ns = "power_window_end_ns"
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram_256x64 = 1.8
 
