@@ -92,11 +92,13 @@ $(BUILD_DIR)/bench.pass: $(BUILD_DIR)/bench.inputs
 model:
 	$(MAKE) -C model/murphi
 
-# Whole sign-off run on the routed design, then the project's own checks
+# Whole sign-off run on the routed design, sign-off's power and ir on the
+# sustained workload, then the project's own checks
 SIGNOFF_THREADS ?= 8
 
 signoff: gds views
 	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG)
+	$(MAKE) ir-signoff-sustained
 	$(MAKE) checks
 
 # Small routed picture for the README, from the routed layout picture

@@ -1,23 +1,28 @@
 # Static IR drop of the virus and sustained workloads
 
 SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+IR_SIGNOFF_ROOT ?= build/signoff
 IR_MAP_DIR ?= doc
-IR_MAP = $(CHECKS_PYTHON) scripts/reports/ir_map.py --def $(FINAL_DEF)
+IR_MAP = $(CHECKS_PYTHON) scripts/reports/ir_map.py --def $(FINAL_DEF) --sources signoff/$(DESIGN).power.toml
 
-.PHONY: ir-report
+.PHONY: ir-report ir-signoff-virus ir-signoff-sustained
 
-# Keep the check's exit status through tee
-ir-report: SHELL := /bin/bash
-ir-report: .SHELLFLAGS := -o pipefail -c
+# Run sign-off's power and ir checks on one workload
+#
+# Each workload gets its own folder, because every run empties its folder
+# first. The map script then refuses the run unless both checks passed on
+# that workload and every figure is present.
+ir-signoff-virus ir-signoff-sustained: ir-signoff-%:
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) -D workload=$* --only power,ir \
+		--out $(IR_SIGNOFF_ROOT)/$(DESIGN)-$*
+	$(IR_MAP) $* --voltages $(IR_SIGNOFF_ROOT)/$(DESIGN)-$*/ir \
+		--signoff-report $(IR_SIGNOFF_ROOT)/$(DESIGN)-$*/report.json
 
+# Draw both maps from runs already made, the virus from the whole run in SIGNOFF_DIR
 ir-report:
-	@mkdir -p $(CHECKS_DIR) $(IR_MAP_DIR)
-	$(IR_MAP) virus --voltages $(SIGNOFF_DIR)/ir --sources signoff/$(DESIGN).power.toml \
-		--signoff-report $(SIGNOFF_DIR)/report.json --png $(IR_MAP_DIR)/ir_virus.png \
-		--title "sign-off, $(notdir $(abspath $(SIGNOFF_DIR)))"
-	$(CHECKS_PYTHON) $(CHECKS)/check_ir_sustained.py $(FINAL_DEF) --netlist $(FINAL_NETLIST) \
-		--sources $(POWER_SOURCES) --parasitics $(CHECKS_SPEF) --report $(SIGNOFF_DIR)/report.json \
-		| tee $(CHECKS_DIR)/ir_sustained.log
-	$(IR_MAP) sustained --voltages $(CHECKS_DIR)/ir_sustained --sources $(POWER_SOURCES) \
-		--check-log $(CHECKS_DIR)/ir_sustained.log --png $(IR_MAP_DIR)/ir_sustained.png \
-		--title "project check"
+	@mkdir -p $(IR_MAP_DIR)
+	$(IR_MAP) virus --voltages $(SIGNOFF_DIR)/ir --signoff-report $(SIGNOFF_DIR)/report.json \
+		--png $(IR_MAP_DIR)/ir_virus.png --title "sign-off, $(notdir $(abspath $(SIGNOFF_DIR)))"
+	$(IR_MAP) sustained --voltages $(IR_SIGNOFF_ROOT)/$(DESIGN)-sustained/ir \
+		--signoff-report $(IR_SIGNOFF_ROOT)/$(DESIGN)-sustained/report.json \
+		--png $(IR_MAP_DIR)/ir_sustained.png --title "sign-off, $(DESIGN)-sustained"

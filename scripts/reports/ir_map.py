@@ -176,22 +176,33 @@ def read_drops(path, net):
     return rows
 
 
-def signoff_power(report_path, def_path):
+def signoff_power(report_path, def_path, workload):
     """Power of the sign-off run and the worst drop that its ir check states for each net."""
     report = json.loads(need_file(report_path, "sign-off report").read_text())
+    checks = report.get("checks", {})
+    for name in ("power", "ir"):
+        status = checks.get(name, {}).get("status")
+        if status != "pass":
+            raise ReportError(f"the {name} check in {report_path} gives {status or 'no status'}, not pass")
+
+    # Refuse a run of another workload, which would carry the same figure names
+    totals = [item.get("text", "") for item in checks["power"].get("items", []) if item.get("name") == "total"]
+    run = re.search(r"on the run (\S+?),", totals[0]) if totals else None
+    if not run:
+        raise ReportError(f"the power check in {report_path} names no workload run")
+    if not run[1].startswith(f"test={workload}"):
+        raise ReportError(f"{report_path} measured the run {run[1]}, not the {workload} workload")
 
     # Refuse a DEF other than the one that the run judged, or the map would not match the drops
     judged = [digest for name, digest in report.get("inputs", {}).items() if name.endswith(".def")]
     digest = hashlib.sha256(Path(def_path).read_bytes()).hexdigest()
-    if judged and digest not in judged:
+    if digest not in judged:
         raise ReportError(f"{def_path} is not the DEF that the sign-off run in {report_path} judged")
     figures = report.get("figures", {})
     for name in ("power_mw", "macro_power_mw"):
         if name not in figures:
             raise ReportError(f"{report_path} has no figure {name}; was the power check run?")
-    ir = report.get("checks", {}).get("ir")
-    if not ir:
-        raise ReportError(f"{report_path} has no ir check")
+    ir = checks["ir"]
     stated = {}
     for item in ir.get("items", []):
         match = re.match(r"drop/(\S+)$", item.get("name", ""))
@@ -200,8 +211,8 @@ def signoff_power(report_path, def_path):
             stated[match[1]] = float(value[1])
     if not stated:
         raise ReportError(f"the ir check in {report_path} states no drop per net")
-    say(f"sign-off run {report.get('name', '?')}, verdict {report.get('verdict', '?')}, ir check "
-        f"{ir.get('status', '?')}")
+    say(f"sign-off run {report.get('name', '?')} on {run[1]}, verdict {report.get('verdict', '?')}, power and ir "
+        f"checks pass")
     return figures["power_mw"], figures["macro_power_mw"], stated
 
 
@@ -378,7 +389,7 @@ def main():
     power = parser.add_mutually_exclusive_group(required=True)
     power.add_argument("--signoff-report", help="report.json of the sign-off run that solved the grid")
     power.add_argument("--check-log", help="output of the project's IR check that solved the grid")
-    parser.add_argument("--png", required=True)
+    parser.add_argument("--png", help="picture to draw; without it only the figures are printed")
     parser.add_argument("--title", default="")
     options = parser.parse_args()
 
@@ -387,7 +398,7 @@ def main():
     say(f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, {len(macros)} SRAMs, {len(bumps)} bumps")
     stated = {}
     if options.signoff_report:
-        power_mw, macro_mw, stated = signoff_power(options.signoff_report, options.def_file)
+        power_mw, macro_mw, stated = signoff_power(options.signoff_report, options.def_file, options.workload)
     else:
         power_mw, macro_mw = check_power(options.check_log, options.workload)
     name = options.workload
@@ -425,6 +436,8 @@ def main():
         figure(f"ir_{name}_{net}_limit_share_pct", share)
         rails.append({"net": net, "drops": drops, "worst": (x, y, drop)})
 
+    if not options.png:
+        return
     png = Path(options.png)
     png.parent.mkdir(parents=True, exist_ok=True)
     heading = f"Static IR drop, {name} workload, {power_mw:.1f} mW" + (f", {options.title}" if options.title else "")
