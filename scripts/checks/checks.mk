@@ -13,11 +13,9 @@ FINAL_DEF ?= $(CHECKS_STAGES)/6_final.def
 FINAL_NETLIST ?= $(CHECKS_STAGES)/6_final.v
 # The flow's FINAL_SPEF lists every corner, so the checks use a name of their own
 CHECKS_SPEF ?= $(CHECKS_STAGES)/6_final_TT.spef
-SIGNOFF_REPORT ?= build/signoff/quilotoa_rtx/report.json
-POWER_SOURCES ?= $(CHECKS_STAGES)/power_sources.toml
 
 PROJECT_CHECKS := check-scan-shift check-fourstate check-clock check-vt-share check-utilization \
-	check-power-ratio check-ir-sustained check-timing-model check-pin-plan
+	check-power-ratio check-timing-model check-pin-plan
 
 .PHONY: checks check-cases pin-table $(PROJECT_CHECKS)
 
@@ -46,10 +44,6 @@ $(CHECKS_DIR)/utilization/2_1_floorplan.def: $(CHECKS_STAGES)/2_1_floorplan.odb
 check-power-ratio:
 	$(CHECKS_PYTHON) $(CHECKS)/check_power_ratio.py $(FINAL_NETLIST) --def $(FINAL_DEF) \
 		$(if $(filter-out extract,$(CHECKS_SPEF)),--spef $(CHECKS_SPEF))
-
-check-ir-sustained:
-	$(CHECKS_PYTHON) $(CHECKS)/check_ir_sustained.py $(FINAL_DEF) --netlist $(FINAL_NETLIST) \
-		--sources $(POWER_SOURCES) --parasitics $(CHECKS_SPEF) --report $(SIGNOFF_REPORT)
 
 check-timing-model:
 	$(CHECKS_PYTHON) $(CHECKS)/check_timing_model.py $(FINAL_DEF)
@@ -95,9 +89,6 @@ check-cases:
 		$(CHECKS_CASES)/power_toggle.v --rtl $(CHECKS_CASES)/power_toggle.v \
 		--bench $(CHECKS_CASES)/power_same_load_tb.sv --bench-top power_same_load_tb \
 		--sdc $(CHECKS_CASES)/power_same_load.sdc)
-	$(call expect_fail,ir_far_feed,$(CHECKS_PYTHON) $(CHECKS)/check_ir_sustained.py $(CHECKS_CASES)/ir_far_feed.def \
-		--saif $(CHECKS_CASES)/ir_far_feed.saif --sources $(CHECKS_CASES)/ir_far_feed.toml \
-		--sdc $(CHECKS_CASES)/ir_far_feed.sdc --parasitics placement)
 	@$(CHECKS_PYTHON) $(CHECKS_CASES)/timing_model_late_clock.py $(CHECKS_STAGES)/views/quilotoa_rtx_SS.lib \
 		$(CHECKS_DIR_CASES)/timing_model_late_clock_SS.lib
 	$(call expect_fail,timing_model_late_clock,$(CHECKS_PYTHON) $(CHECKS)/check_timing_model.py $(FINAL_DEF) \

@@ -216,16 +216,6 @@ def signoff_power(report_path, def_path, workload):
     return figures["power_mw"], figures["macro_power_mw"], stated
 
 
-def check_power(log_path, workload):
-    """Power that the project's IR check printed for the workload."""
-    text = need_file(log_path, "IR check log").read_text(errors="replace")
-    figures = dict(re.findall(r"^FIGURE (\S+) (\S+)", text, flags=re.M))
-    try:
-        return float(figures[f"ir_{workload}_power_mw"]), float(figures[f"ir_{workload}_macro_power_mw"])
-    except KeyError as missing:
-        raise ReportError(f"{log_path} has no FIGURE {missing.args[0]}")
-
-
 # Picture
 
 class Canvas:
@@ -386,9 +376,7 @@ def main():
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
     parser.add_argument("--sources", required=True, help="bump feed points (TOML)")
-    power = parser.add_mutually_exclusive_group(required=True)
-    power.add_argument("--signoff-report", help="report.json of the sign-off run that solved the grid")
-    power.add_argument("--check-log", help="output of the project's IR check that solved the grid")
+    parser.add_argument("--signoff-report", required=True, help="report.json of the sign-off run that solved the grid")
     parser.add_argument("--png", help="picture to draw; without it only the figures are printed")
     parser.add_argument("--title", default="")
     options = parser.parse_args()
@@ -396,11 +384,7 @@ def main():
     die, macros = read_layout(options.def_file)
     bumps = read_bumps(options.sources)
     say(f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, {len(macros)} SRAMs, {len(bumps)} bumps")
-    stated = {}
-    if options.signoff_report:
-        power_mw, macro_mw, stated = signoff_power(options.signoff_report, options.def_file, options.workload)
-    else:
-        power_mw, macro_mw = check_power(options.check_log, options.workload)
+    power_mw, macro_mw, stated = signoff_power(options.signoff_report, options.def_file, options.workload)
     name = options.workload
     figure(f"ir_{name}_power_mw", power_mw)
     figure(f"ir_{name}_macro_power_mw", macro_mw)
@@ -414,7 +398,9 @@ def main():
         tied = [row for row in drops if row[2] > worst - 1e-6]
         x, y, drop, instance = min(tied, key=lambda row: (bool(PHYSICAL_ONLY.match(row[3])), row[3]))
         mv, pct = drop * 1e3, 100 * drop / SUPPLY_VOLTS
-        if net in stated and abs(stated[net] - mv) > 0.01:
+        if net not in stated:
+            raise ReportError(f"the sign-off report states no drop for {net}")
+        if abs(stated[net] - mv) > 0.01:
             raise ReportError(f"{net}: the voltage file gives {mv:.3f} mV, but the sign-off report states "
                               f"{stated[net]} mV, so the files are not from the same run")
         own = [bump for bump in bumps if bump["net"] == net]
