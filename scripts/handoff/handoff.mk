@@ -1,22 +1,22 @@
 # Hand-off package of the signed-off database
 #
 # The package is built from what sign-off judged and is never rebuilt here:
-# run `make gds views` and the whole sign-off first.
+# run `make gds views`, the whole sign-off and `make ir-signoff-sustained` first.
 
 HANDOFF_PYTHON ?= python3
 HANDOFF_SIGNOFF ?= build/signoff/$(DESIGN)
-HANDOFF_CHECKS ?= $(or $(CHECKS_DIR),build/checks)
+HANDOFF_SUSTAINED ?= build/signoff/$(DESIGN)-sustained
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 
 .PHONY: handoff handoff-cases
 
 handoff:
 	$(HANDOFF_PYTHON) scripts/handoff/handoff.py --stages $(BUILD_DIR) --signoff $(HANDOFF_SIGNOFF) \
-		--checks $(HANDOFF_CHECKS) --out $(HANDOFF_DIR)
+		--sustained $(HANDOFF_SUSTAINED) --out $(HANDOFF_DIR)
 
 # The package must be refused with a view from another database and with a view missing
 HANDOFF_CASES := build/handoff_cases
 
 handoff-cases:
 	@HANDOFF_PYTHON=$(HANDOFF_PYTHON) tests/cases/handoff_bad.sh $(BUILD_DIR) $(HANDOFF_SIGNOFF) \
-		$(HANDOFF_CHECKS) $(HANDOFF_CASES)
+		$(HANDOFF_SUSTAINED) $(HANDOFF_CASES)

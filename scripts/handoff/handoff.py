@@ -15,7 +15,7 @@ MODES = ("func", "shift")
 # Package contents: folder in the package, source, and how the source is proved
 # signed: its sum is the one that the sign-off report read
 # view: its own stamp holds its sum and the sums of the current database
-# result: a result of the sign-off run or of a project check, copied as it is
+# result: a result of a sign-off run, copied as it is
 # A source marked optional is taken when it exists.
 CONTENTS = [
     ("gds", "{stages}/6_final.gds", "signed", True),
@@ -27,9 +27,9 @@ CONTENTS = [
     ("signoff", "{signoff}/report.json", "result", True),
     ("ir/virus", "{signoff}/ir/VDD.voltage.csv", "result", True),
     ("ir/virus", "{signoff}/ir/VSS.voltage.csv", "result", True),
-    ("ir/sustained", "{checks}/ir_sustained/VDD.voltage.csv", "result", True),
-    ("ir/sustained", "{checks}/ir_sustained/VSS.voltage.csv", "result", True),
-    ("ir/sustained", "{checks}/ir_sustained/power.json", "result", True),
+    ("ir/sustained", "{sustained}/report.json", "result", True),
+    ("ir/sustained", "{sustained}/ir/VDD.voltage.csv", "result", True),
+    ("ir/sustained", "{sustained}/ir/VSS.voltage.csv", "result", True),
     ("ir", "doc/ir_virus.png", "result", False),
     ("ir", "doc/ir_sustained.png", "result", False),
 ]
@@ -97,6 +97,25 @@ def check_signoff(report_path, stages, database):
     return report
 
 
+def check_sustained(report_path, database):
+    """Sign-off's power and ir checks passed on the sustained workload of the DEF that is handed off."""
+    if not report_path.is_file():
+        raise Refused(f"no sign-off report of the sustained workload at {report_path}")
+    report = json.loads(report_path.read_text())
+    checks = report.get("checks", {})
+    for name in ("power", "ir"):
+        status = checks.get(name, {}).get("status")
+        if status != "pass":
+            raise Refused(f"the {name} check in {report_path} gives {status or 'no status'}, not pass")
+    totals = [item.get("text", "") for item in checks["power"].get("items", []) if item.get("name") == "total"]
+    if not totals or "on the run test=sustained_workload," not in totals[0]:
+        raise Refused(f"{report_path} did not measure the sustained workload")
+    read = {Path(name).name: digest for name, digest in report.get("inputs", {}).items()}
+    if read.get("6_final.def") != database["6_final.def"]:
+        raise Refused(f"{report_path} judged another 6_final.def than the one handed off")
+    say("the sustained workload was measured on the same 6_final.def")
+
+
 def check_view(path, database):
     """The view's own stamp holds its sum and the current database's sums."""
     stamp = Path(f"{path}.inputs")
@@ -152,20 +171,22 @@ def main():
     parser.add_argument("--stages", default=f"build/{DESIGN}", help="folder of the routed database")
     parser.add_argument("--views", default=None, help="folder of the views (default: STAGES/views)")
     parser.add_argument("--signoff", default=f"build/signoff/{DESIGN}", help="output folder of a whole sign-off run")
-    parser.add_argument("--checks", default="build/checks", help="work folder of the project checks")
+    parser.add_argument("--sustained", default=f"build/signoff/{DESIGN}-sustained",
+                        help="output folder of the sign-off power and ir run on the sustained workload")
     parser.add_argument("--out", default=None, help="package folder (default: STAGES/handoff)")
     options = parser.parse_args()
     stages = Path(options.stages)
     views = Path(options.views or stages / "views")
     signoff = Path(options.signoff)
     out = Path(options.out or stages / "handoff")
-    folders = {"stages": stages, "views": views, "signoff": signoff, "checks": Path(options.checks),
+    folders = {"stages": stages, "views": views, "signoff": signoff, "sustained": Path(options.sustained),
                "design": DESIGN}
 
     # Prove that every part comes from the signed-off database
     say(f"database {stages}, views {views}, sign-off run {signoff}")
     database = database_sums(stages)
     report = check_signoff(signoff / "report.json", stages, database)
+    check_sustained(Path(options.sustained) / "report.json", database)
     chosen = []
     for folder, template, proof, required in CONTENTS:
         source = Path(template.format(**folders))

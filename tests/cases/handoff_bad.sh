@@ -7,7 +7,7 @@
 set -u
 stages=$1
 signoff=$2
-checks=$3
+sustained=$3
 work=$4
 python=${HANDOFF_PYTHON:-python3}
 root=$(pwd)
@@ -27,7 +27,7 @@ make_case() {
 
 # Expect the package to be refused with the given reason
 expect_refusal() {
-  "$python" scripts/handoff/handoff.py --stages "$work/$1" --signoff "$signoff" --checks "$checks" \
+  "$python" scripts/handoff/handoff.py --stages "$work/$1" --signoff "$signoff" --sustained "$sustained" \
     --out "$work/$1/handoff" > "$work/$1.log" 2>&1
   status=$?
   grep '^FAIL ' "$work/$1.log" | head -n 1
