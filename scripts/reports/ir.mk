@@ -3,6 +3,8 @@
 SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 IR_SIGNOFF_ROOT ?= build/signoff
 IR_MAP_DIR ?= doc
+IR_RUN ?=
+ir_title = sign-off run $(or $(IR_RUN),$(1))
 IR_MAP = $(CHECKS_PYTHON) scripts/reports/ir_map.py --def $(FINAL_DEF) --sources signoff/$(DESIGN).power.toml
 
 .PHONY: ir-report ir-signoff-virus ir-signoff-sustained
@@ -19,10 +21,12 @@ ir-signoff-virus ir-signoff-sustained: ir-signoff-%:
 		--signoff-report $(IR_SIGNOFF_ROOT)/$(DESIGN)-$*/report.json
 
 # Draw both maps from runs already made, the virus from the whole run in SIGNOFF_DIR
+#
+# IR_RUN names the run in both titles, in place of the output folders.
 ir-report:
 	@mkdir -p $(IR_MAP_DIR)
 	$(IR_MAP) virus --voltages $(SIGNOFF_DIR)/ir --signoff-report $(SIGNOFF_DIR)/report.json \
-		--png $(IR_MAP_DIR)/ir_virus.png --title "sign-off, $(notdir $(abspath $(SIGNOFF_DIR)))"
+		--png $(IR_MAP_DIR)/ir_virus.png --title "$(call ir_title,$(notdir $(abspath $(SIGNOFF_DIR))))"
 	$(IR_MAP) sustained --voltages $(IR_SIGNOFF_ROOT)/$(DESIGN)-sustained/ir \
 		--signoff-report $(IR_SIGNOFF_ROOT)/$(DESIGN)-sustained/report.json \
-		--png $(IR_MAP_DIR)/ir_sustained.png --title "sign-off, $(DESIGN)-sustained"
+		--png $(IR_MAP_DIR)/ir_sustained.png --title "$(call ir_title,$(DESIGN)-sustained)"
