@@ -777,79 +777,86 @@ There are no multicycle paths and no other false paths.
 Power and IR drop
 -----------------
 
-The virus figures come from the sign-off run ``signoff_clean`` and the
-sustained ones from the project check ``check-ir-sustained`` on the same
-database, all at TT. Both workloads are measured over the window that the
-bench prints, from the point where the lists and queues have filled to the
-end of the offered traffic (4,116 ns for the virus). The virus runs all lanes
-inserting and draining back to back on alternating-polarity PSNs, with every
-SRAM accessed in every cycle of the window and the ring shifting, and the
-sustained workload carries 1,000 loss events and 562 bursts every 1,000
-cycles. The record of IR results for both workloads gives the details and
-the drop maps.
+Power and static drop come from the sign-off command's power and ir checks,
+at TT, for two workloads. The virus runs all lanes inserting and draining
+back to back on alternating-polarity PSNs, with every SRAM accessed in every
+cycle of its window and the ring shifting. The sustained workload carries
+1,000 loss events and 562 bursts every 1,000 cycles. Each is measured over
+the window that the bench prints, from the point where the lists and queues
+have filled to the end of the offered traffic (4,116 ns for the virus and
+9,408 ns for the sustained workload). The whole sign-off run measures the
+virus, and ``make ir-signoff-sustained`` runs the same two checks on the
+sustained workload with the same SRAM power and feed points.
+
+The release figures are those of the virus in run ``signoff_clean``. The
+release database has had no sustained run, so both workloads are also given
+from run ``ir_sustained_signoff``, which measured them side by side on a
+database built after the release. Compare the two workloads within that run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 22 22 22
 
    * - Figure
-     - Virus
-     - Sustained
-     - Source
+     - Virus, release (``signoff_clean``)
+     - Virus (``ir_sustained_signoff``)
+     - Sustained (``ir_sustained_signoff``)
    * - Power, SRAMs included
      - 58.9 mW
-     - 50.8 mW
-     - sign-off power, ``check-ir-sustained``
+     - 59.1 mW
+     - 51.9 mW
    * - SRAMs (estimate: stated access power and Liberty power)
      - 38.7 mW
-     - 34.4 mW
-     - the same
+     - 38.7 mW
+     - 38.6 mW
    * - Standard cells
      - 20.2 mW (clock 4.1, registers 7.8, logic 8.3)
-     - 16.4 mW
-     - the same
-   * - Standard cells, from the RTL activity
-     - 25.17 mW
-     - 16.38 mW
-     - ``check-power-ratio`` (ratio 1.537, at least 1.25)
+     - 20.3 mW (clock 4.3, registers 7.7, logic 8.3)
+     - 13.2 mW (clock 4.1, registers 5.5, logic 3.6)
    * - Static drop, VDD
      - 1.10% (7.71 mV)
-     - 1.22% (8.52 mV)
-     - sign-off ir, ``check-ir-sustained``
+     - 1.13% (7.88 mV)
+     - 1.05% (7.36 mV)
    * - Static drop, VSS
      - 0.98% (6.86 mV)
-     - 1.13% (7.94 mV)
-     - sign-off ir, ``check-ir-sustained``
+     - 1.03% (7.24 mV)
+     - 0.97% (6.76 mV)
+
+The project check ``check-power-ratio`` gives the standard-cell power of
+both workloads from RTL activity on the release database (25.17 and 16.38
+mW, ratio 1.537, at least 1.25). It counts activity differently from the
+sign-off power check, so its figures differ, although the ratio is the same
+as in run ``ir_sustained_signoff`` (1.537).
 
 The limit is a static drop of 3% per rail at 1.2 times the virus power, which
-is 2.5% at the virus power. At 1.2 times the virus power the block's own drop,
-from the bump pads to the cells, is 9.25 mV (1.32%) on VDD and 8.24 mV (1.18%)
-on VSS, 44% and 39% of the limit. That leaves 11.75 mV on VDD and 12.76 mV on
-VSS for the package and the grid above the bumps. Budget your own drop
-against these figures, because the drops of the levels add.
+is 2.5% at the virus power. At 1.2 times the release virus power the block's
+own drop, from the bump pads to the cells, is 9.25 mV (1.32%) on VDD and 8.24
+mV (1.18%) on VSS, 44% and 39% of the limit. That leaves 11.75 mV on VDD and
+12.76 mV on VSS for the package and the grid above the bumps. Budget your own
+drop against these figures, because the drops of the levels add.
 
-The worst virus drop on both rails lies at the clock buffer of lane 1's list
+The worst VDD drop of every run lies at the clock buffer of lane 1's list
 SRAM (85.0, 166.1 um), under the north edge, where the strip above the top
-bump row (y = 125 um) is fed from below only. The sustained workload's worst
-points are the supply pins of the lane 2 and lane 1 state SRAMs. Its drop is
-higher than the virus drop although its power is lower, because the
-project's solver reads 16% to 20% more drop per milliwatt than sign-off's, so
-take the sustained figures as an upper bound. The sign-off and the project's
-power check take the activity in different ways (the check sets the RTL
-registers' activity on the netlist and propagates it through the logic), so
-their standard-cell figures differ.
+bump row (y = 125 um) is fed from below only. On VSS the release virus has
+its worst point at the same buffer, and run ``ir_sustained_signoff`` has it
+at a clock buffer 2.6 um right of lane 3's state SRAM (187.1, 69.7 um) for
+both workloads. The sustained drop is lower than the virus drop, and per
+milliwatt the two differ by about 7%. Note that sign-off counts every SRAM at
+its full access power, although the sustained workload enables them on 75%
+of the cycles (87.5% in lane 3), so the sustained SRAM power is counted high
+by up to about 4.2 mW.
 
 .. figure:: ir_virus.png
    :width: 400
    :alt: Static drop of the virus workload
 
-   Static drop of the virus workload.
+   Static drop of the virus workload (run ``ir_sustained_signoff``).
 
 .. figure:: ir_sustained.png
    :width: 400
    :alt: Static drop of the sustained workload
 
-   Static drop of the sustained workload.
+   Static drop of the sustained workload (run ``ir_sustained_signoff``).
 
 Estimates and gaps
 ------------------

@@ -165,6 +165,11 @@ and the cause was not traced further. Until it is, the sustained figures can
 be taken as an upper bound. Scaled by the virus ratio, the sustained VDD drop
 would be about 7.0 mV on sign-off's solver.
 
+Run ``ir_sustained_signoff`` later measured the sustained workload with the
+sign-off command's own power and ir checks, beside the virus on one
+database, and the project's solver was then removed. Its record gives the
+figures that replace the sustained ones above.
+
 Budget for the top level
 ------------------------
 

@@ -106,3 +106,12 @@ Each run's record stands beside this table.
      - 0
      - 0
      - 18,784
+   * - ``ir_sustained_signoff``
+     - sign-off power and ir on the virus and the sustained workload, on a
+       database built after release 1.0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
