@@ -54,143 +54,49 @@ starting utilization of 52%. The Quilotoa-RTX specification derives it
 Pins
 ----
 
-Signal pins lie on three edges, and the north edge has none. Pins on the west
-and east edges are M4 rectangles of 0.084 x 0.024 um, and pins on the south
-edge are M5 rectangles of 0.024 x 0.084 um. Each touches the die edge and
-sits on a routing track, at least two tracks (0.096 um) from its neighbour.
+Signal pins lie on three edges, and the north edge has none. The pin plan
+(``flow/pin_plan.tsv``) gives every signal pin its place, and the floorplan
+stage places each pin there once, fixed. No later stage moves a pin, so the
+positions below hold for every layout of this outline, and a change of them
+is a change of the plan. The CI floorplan check and ``make checks`` hold the
+placed and the final DEF to the plan pin by pin.
 
-The floorplan assigns each group of ports to its edge, horizontal pins to M4
-and vertical pins to M5, and places ``clk`` by hand at the centre of the south
-edge (x = 104.268 um, on the M5 track nearest the die's centre line). The pin
-placer then put the other pins in the order that gave the shortest wires, so
-no bus is in bit order, and the NACK and trim pins are interleaved on the west
-edge, as are the burst and window pins on the east edge. Take each pin's
-location from the abstract LEF rather than assuming an order. The table gives
-the span of each bus, read from the final DEF of ``signoff_second``, as the
-coordinate along its edge (y on the west and east edges, x on the south edge).
-The sides, layers and the clock position in the DEF agree with the floorplan's
-settings.
+Pins on the west and east edges are M4 rectangles of 0.084 x 0.024 um, and
+pins on the south edge are M5 rectangles of 0.024 x 0.084 um, 0.084 um deep
+into the die. Each touches the die edge with its centre on a routing track of
+its layer (M4: y = 0.012 + 0.048k, M5: x = 0.012 + 0.048k), and neighbours
+in a group stand 0.192 um (four tracks) apart, centre to centre. Each bus is
+contiguous and in bit order, with bit 0 at the south end on the west and east
+edges and at the west end on the south edge, and its valid and ready pins
+come just before bit 0.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 8 8 8 24 30
+The groups face the logic they feed or are fed by:
 
-   * - Port
-     - Pins
-     - Edge
-     - Layer
-     - Span (um)
-     - Order
-   * - ``nack_data[95:0]``
-     - 96
-     - west
-     - M4
-     - y 46.620 to 61.212
-     - by the placer
-   * - ``nack_valid``, ``nack_ready``
-     - 2
-     - west
-     - M4
-     - y 56.892, 56.796
-     -
-   * - ``trim_data[47:0]``
-     - 48
-     - west
-     - M4
-     - y 52.380 to 58.716
-     - by the placer, among the NACK pins
-   * - ``trim_valid``, ``trim_ready``
-     - 2
-     - west
-     - M4
-     - y 57.660, 57.468
-     -
-   * - ``burst_data[63:0]``
-     - 64
-     - east
-     - M4
-     - y 38.172 to 83.100
-     - by the placer
-   * - ``burst_valid``, ``burst_ready``
-     - 2
-     - east
-     - M4
-     - y 70.812, 71.100
-     -
-   * - ``window_data[47:0]``
-     - 48
-     - east
-     - M4
-     - y 34.332 to 135.804
-     - by the placer, around the burst pins
-   * - ``window_valid``, ``window_ready``
-     - 2
-     - east
-     - M4
-     - y 64.380, 64.476
-     -
-   * - ``scan_in[15:0]``
-     - 16
-     - south
-     - M5
-     - x 0.732 to 1.020 (bits 0, 10 to 12) and 206.748 to 207.804 (the
-       others)
-     - by the placer
-   * - ``ring_in_data[7:0]``, ``ring_clk``
-     - 9
-     - south
-     - M5
-     - x 29.052 to 31.068, ``ring_clk`` at 30.012
-     - by the placer, ``ring_clk`` among the data pins
-   * - ``ring_in_valid``
-     - 1
-     - south
-     - M5
-     - x 31.644
-     -
-   * - ``ring_out_data[7:0]``
-     - 8
-     - south
-     - M5
-     - x 32.220 to 33.084
-     - by the placer
-   * - ``ring_out_valid``, ``ring_rst_n``
-     - 2
-     - south
-     - M5
-     - x 33.468, 33.852
-     -
-   * - ``test_mode``, ``rst_n``
-     - 2
-     - south
-     - M5
-     - x 34.812, 34.908
-     -
-   * - ``scan_en``
-     - 1
-     - south
-     - M5
-     - x 97.404
-     -
-   * - ``clk``
-     - 1
-     - south
-     - M5
-     - x 104.268, fixed at the centre
-     -
-   * - ``scan_out[15:0]``
-     - 16
-     - south
-     - M5
-     - x 106.332 to 130.044
-     - by the placer
+- The NACK and trim groups face the skid buffers of the ingest unit, which
+  stand in the ingest region beside lane 0's state SRAM. Trim lies below
+  NACK, with a gap of ten pitches.
+- The window and burst groups face the output registers of the arbiter beside
+  lane 3's state SRAM. Window lies below burst.
+- The ring in and ring out groups, ``ring_clk`` and both resets face the ring
+  node and the reset synchronizers in the west half of the south strip.
+- ``clk`` enters at the centre of the south edge, with ``scan_en`` and
+  ``test_mode`` beside it, since both fan out to the whole core.
+- Each chain's ``scan_in`` and ``scan_out`` stand side by side at the centre
+  of the chain's band of flops (see Scan and test), and chain 15's pair at
+  the west side of the ring node.
 
-That makes 148 pins on the west edge, 116 on the east edge and 56 on the
-south edge. Note that the scan inputs sit in the two corners of the south
-edge, away from the chains they feed. They had no load when the pins were
-placed, because the chains are stitched after placement. Their paths are
-timed and meet their budgets, but you must reach both corners with the scan
-inputs.
+The table is generated from the plan by ``make pin-table``. Positions are the
+pin centres along the edge (y on the west and east edges, x on the south
+edge), in um.
+
+.. include:: pin_plan.rst
+
+That makes 148 pins on the west edge (y = 42.012 to 71.964), 116 on the east
+edge (y = 40.044 to 63.852) and 56 on the south edge (x = 7.788 to 187.404).
+
+Release 1.0 left the positions to the pin placer, so its buses were out of
+bit order and its pins differ from these. A top level built against the
+views of release 1.0 must be routed to the pins again.
 
 Power grid and bumps
 --------------------
@@ -508,13 +414,16 @@ Scan and test
 -------------
 
 All registers are scan flops except the eight flops of the four reset
-synchronizers, and the SRAMs are not on the chains. The chains were stitched
-by location after the first global placement, so each covers one region of
-the core. Chains 0 to 14 hold the ``clk`` registers and chain 15 holds the
-``ring_clk`` registers, and no chain mixes the two clocks. The lengths below
-were traced in the final netlist of ``signoff_second`` by ``make
-check-scan-shift``, which then shifted a pattern through each chain in
-simulation without a wrong bit.
+synchronizers, and the SRAMs are not on the chains. Chains 0 to 14 hold the
+``clk`` registers and chain 15 holds the ``ring_clk`` registers, and no chain
+mixes the two clocks. The chains are stitched by location after the first
+global placement. Each takes an equal share of its clock's flops as a band
+from west to east, so that chain 0 lies furthest west of the ``clk`` chains,
+climbs the west half of its band in rows 2.16 um apart and comes down the
+east half. Both ends of a chain therefore lie near the south edge, below its
+scan pair. The lengths and inversions below were traced in the final netlist
+of run ``signoff_pins`` by ``make check-scan-shift``, which then shifted a pattern
+through each chain in simulation without a wrong bit.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -527,82 +436,82 @@ simulation without a wrong bit.
    * - 0
      - ``clk``
      - 749
-     - 759
+     - 749
      - inverted
    * - 1
      - ``clk``
      - 750
-     - 756
+     - 752
      - true
    * - 2
      - ``clk``
      - 749
-     - 759
+     - 753
      - inverted
    * - 3
      - ``clk``
      - 750
-     - 762
+     - 766
      - true
    * - 4
      - ``clk``
      - 749
-     - 761
+     - 751
      - inverted
    * - 5
      - ``clk``
      - 750
-     - 766
+     - 762
      - true
    * - 6
      - ``clk``
      - 749
-     - 763
+     - 767
      - inverted
    * - 7
      - ``clk``
      - 750
-     - 762
+     - 776
      - true
    * - 8
      - ``clk``
      - 749
-     - 771
+     - 755
      - inverted
    * - 9
      - ``clk``
      - 750
-     - 768
+     - 776
      - true
    * - 10
      - ``clk``
      - 749
-     - 775
+     - 755
      - inverted
    * - 11
      - ``clk``
      - 750
-     - 776
+     - 766
      - true
    * - 12
      - ``clk``
      - 749
-     - 767
+     - 757
      - inverted
    * - 13
      - ``clk``
      - 750
-     - 766
+     - 752
      - true
    * - 14
      - ``clk``
      - 750
-     - 772
+     - 758
      - true
    * - 15
      - ``ring_clk``
      - 423
-     - 427
+     - 423
      - inverted
 
 ASAP7's scan flop has only an inverted output, so each stage inverts. A

@@ -519,6 +519,17 @@ cross the columns on M5 to M7.
      - ring, test, clocks and resets, ``clk`` at the centre
      - 56
 
+Every pin has a fixed place, given by the pin plan (``flow/pin_plan.tsv``)
+and placed once by the floorplan stage, so the top level can route to pins
+that no later layout moves. Each bus is contiguous and in bit order with its
+valid and ready beside it, at a pitch of 0.192 um on M4 (west and east) or M5
+(south). The receive groups face the ingest unit's skid buffers beside lane
+0's state SRAM, the output groups face the arbiter's output registers beside
+lane 3's state SRAM, the ring groups, the ring clock and the resets face the
+ring node in the west of the south strip, ``clk`` enters at the centre of the
+south edge with the test controls beside it, and each scan pair stands below
+its own chain. The integration notes give the plan as a table.
+
 Signals route on M1 to M7. M8 and M9 carry the supply grid alone.
 
 RTL freeze
@@ -693,11 +704,13 @@ Scan
 ----
 
 Scan uses 16 chains. The chains are stitched by location after the first
-global placement, so each runs through one region of the core. No chain mixes
-``clk`` and ``ring_clk`` flops. The ring domain's flops form their own chain,
-and the core flops are spread over the other 15, whose lengths differ by at
-most one flop. ``scan_in`` and ``scan_out`` sit on the south edge, and the
-scan ports in the RTL are tied off until stitching.
+global placement. No chain mixes ``clk`` and ``ring_clk`` flops. The ring
+domain's flops form their own chain (15), and the core flops are spread over
+the other 15, whose lengths differ by at most one flop. Each chain takes its
+share of its clock's flops as a band from west to east, climbs the west half
+of the band and comes down the east half, so both of its ends lie at the
+south edge below its ``scan_in`` and ``scan_out`` pair. The scan ports in the
+RTL are tied off until stitching.
 
 ASAP7's scan flop has only an inverted output, so every stage inverts. A
 chain of ``n`` flops delivers its input inverted when ``n`` is odd, and the
