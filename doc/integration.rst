@@ -1,25 +1,43 @@
 Quilotoa-RTX integration
 ========================
 
-Quilotoa-RTX (``quilotoa_rtx``) is a flat ASAP7 block of about 75,000 placed
-instances with four lanes and eight SRAMs. It runs on the 850 MHz core clock
-``clk`` and on the 100 MHz register-ring clock ``ring_clk``, and it carries 16
-scan chains. It takes NACK records and trim notices on its west edge and
-sends retransmit bursts and window updates from its east edge, and you reach
-its registers over the ring on its south edge. The ports and the record
-formats are given in the Quilotoa-RTX interface, and this guide adds what you
-need to place, feed, clock and test the block in the NIC top level.
+Quilotoa-RTX (``quilotoa_rtx``) is a flat ASAP7 block of 73,501 placed cells
+with four lanes and eight SRAMs. It runs on the 850 MHz core clock ``clk``
+and on the 100 MHz register-ring clock ``ring_clk``, and it carries 16 scan
+chains. It takes NACK records and trim notices on its west edge and sends
+retransmit bursts and window updates from its east edge, and you reach its
+registers over the ring on its south edge. The ports and the record formats
+are given in the Quilotoa-RTX interface, and this guide adds what you need to
+place, feed, clock and test the block in the NIC top level.
 
-You receive release 1.0. Its routed database was built by ``make signoff``
-from a clean checkout of commit 2a4ab5f, which gave SIGNOFF PASS (run
-``signoff_clean``), and the timing, power and IR figures below come from that
-run unless they name another. The pins, the grid, the clock tree and the scan
-chains were measured on the database of the earlier whole run
-``signoff_second`` (commit 568d1ec). The release database differs from it
-only in the hold buffers that the last change stage of the layout adds, and
-its pin placement, scan chain file and clock figures are the same (compared
-on both). Figures that rest on the SRAMs' typical-only views are estimates
-and are marked so.
+You receive release 1.1. It was built by ``make signoff`` from a clean
+checkout of commit ae94bf8 (run ``signoff_clean_1_1``) and signed off with
+``--release`` (run ``release_1_1``). Its routed database (``6_final.def``,
+sha256 8f126327dfb1) is the one that ``make gds views`` built from commit
+d207b2c and that the whole sign-off run ``signoff_pins`` judged (SIGNOFF
+PASS). No later commit changes the RTL, the constraints or the layout flow,
+and the flow is deterministic, so both builds give the same database. The
+figures below were measured on it in run ``signoff_pins`` and in ``make
+checks`` on the same build, unless they name another run. Figures that rest
+on the SRAMs' typical-only views are estimates and are marked so.
+
+Release 1.1 has the RTL, outline, constraints and port budgets of release
+1.0 and differs from it as follows:
+
+- A fixed pin plan places every signal pin, with each bus in bit order (see
+  Pins).
+- Each scan chain is stitched in a band from west to east, with both of its
+  ends at the south edge (see Scan and test).
+- Sign-off measures the sustained workload with its own power and ir checks,
+  beside the virus (see Power and IR drop).
+- The bench raises both resets at time 0 and lowers them a quarter of a
+  ``clk`` period later, so that the reset synchronizers see a falling edge in
+  simulation. The bench runs of ``signoff_pins`` were those of commit
+  d207b2c, which still lowered the resets at time 0. The reset figures below
+  are counted from the rise of the reset pin, which the change does not move.
+
+Release 1.0 (commit 2a4ab5f, runs ``signoff_clean`` and ``release_1_0``) can
+still be rebuilt from its commit.
 
 Outline
 -------
@@ -181,7 +199,7 @@ Clocks
 ------
 
 Both clock pins are on the south edge on M5, ``clk`` at x = 104.268 um and
-``ring_clk`` at x = 30.012 um. Each drives a separate tree, which the clock
+``ring_clk`` at x = 21.036 um. Each drives a separate tree, which the clock
 tree stage balanced over the registers and the eight SRAM clock pins (each
 SRAM is driven by a buffer at leaf depth). The registers on port paths sit
 on branches balanced to the same arrival as the rest.
@@ -200,46 +218,46 @@ figures below are measured from the clock pin, without the analysis derates.
      - FF
      - Source
    * - Insertion delay, latest sink
-     - 243.0 ps
-     - 183.3 ps
-     - 149.8 ps
+     - 238.5 ps
+     - 178.4 ps
+     - 145.2 ps
      - ``check-clock``
    * - Earliest sink
-     - 210.9 ps
-     - 156.5 ps
-     - 125.0 ps
+     - 213.7 ps
+     - 157.9 ps
+     - 126.4 ps
      - ``check-clock``
    * - Skew over 11,255 register and SRAM clock pins
-     - 32.1 ps
-     - 26.8 ps
-     - 24.7 ps
+     - 24.8 ps
+     - 20.5 ps
+     - 18.8 ps
      - ``check-clock``
    * - Mean arrival, all sinks
-     - 223.1 ps
-     - 165.4 ps
-     - 133.6 ps
+     - 224.1 ps
+     - 165.9 ps
+     - 133.8 ps
      - ``check-clock``
    * - Mean arrival, 414 port registers
-     - 224.0 ps
-     - 165.5 ps
-     - 133.4 ps
-     - OpenSTA, below
+     - 221.5 ps
+     - 164.1 ps
+     - 132.5 ps
+     - ``make port-clock``, below
    * - Farthest port register from the mean of all sinks
-     - 9.2 ps
-     - 6.8 ps
-     - 7.5 ps
+     - 9.9 ps
+     - 6.6 ps
+     - 4.9 ps
      - ``check-clock``
 
 The limits are 350 ps of insertion delay and 80 ps of skew at each corner, and
 59 ps (5% of the period) between a port register and the mean. The
-``check-clock`` figures come from ``make check-clock
-CHECKS_DIR=build/checks_clock`` on the routed database of ``signoff_second``.
-The sign-off report of ``signoff_clean`` gives a mean clock arrival of
-214.3 ps at SS, 159.7 ps at TT and 129.6 ps at FF, and port registers at most
-10.6 ps from it. The sign-off extracts the routed database again with different settings
-and counts a different set of port registers (442), so its figures differ from
-the check's by up to 9 ps. The check's figures are taken on the SPEF that you
-receive, and are the ones your timing at the top will reproduce.
+``check-clock`` figures come from ``make checks`` on the release database,
+run after ``signoff_pins`` in the same build. The sign-off report of
+``signoff_pins`` gives a mean clock arrival of 215.4 ps at SS, 160.2 ps at TT
+and 129.8 ps at FF, and port registers at most 8.0 ps from it. The sign-off
+extracts the routed database again with different settings and counts a
+different set of port registers (444), so its means lie up to 8.7 ps below
+the check's. The check's figures are taken on the SPEF that you receive, and
+are the ones your timing at the top will reproduce.
 
 The port registers of each interface, and the mean of their clock arrival,
 are:
@@ -255,49 +273,53 @@ are:
      - FF, mean (range)
    * - NACK records
      - 197
-     - 224.8 (215.0 to 226.9) ps
-     - 165.2 (158.7 to 166.9) ps
-     - 132.5 (127.3 to 134.0) ps
+     - 220.8 (217.8 to 230.6) ps
+     - 163.2 (160.5 to 169.4) ps
+     - 131.7 (129.0 to 137.0) ps
    * - Trim notices
      - 101
-     - 226.4 (215.1 to 229.5) ps
-     - 168.3 (158.7 to 170.7) ps
-     - 136.5 (127.3 to 139.9) ps
+     - 222.4 (221.2 to 230.6) ps
+     - 164.2 (163.0 to 169.4) ps
+     - 132.3 (131.0 to 135.5) ps
    * - Bursts
      - 66
-     - 219.9 (214.0 to 226.6) ps
-     - 164.2 (159.4 to 169.1) ps
-     - 133.4 (129.7 to 137.4) ps
+     - 222.9 (219.8 to 225.9) ps
+     - 167.1 (164.8 to 169.2) ps
+     - 136.1 (134.3 to 137.6) ps
    * - Window updates
      - 50
-     - 221.0 (217.1 to 226.2) ps
-     - 162.6 (158.6 to 166.4) ps
-     - 130.3 (126.1 to 133.7) ps
+     - 221.0 (214.1 to 229.3) ps
+     - 163.6 (159.4 to 169.3) ps
+     - 131.8 (129.3 to 136.0) ps
    * - Register ring (``ring_clk``)
      - 101
-     - 128.5 (127.5 to 131.7) ps
-     - 94.5 (93.5 to 97.4) ps
-     - 75.2 (73.6 to 77.5) ps
+     - 143.5 (141.0 to 144.2) ps
+     - 103.3 (101.8 to 104.1) ps
+     - 80.4 (78.8 to 81.4) ps
 
 The four core interfaces hold the 414 port registers of ``check-clock``
-between them.
+between them, and no register serves two interfaces.
 
-The check does not print the mean arrival of the port registers alone, so it
-was measured with OpenSTA inside OpenROAD in the way the check times the
-tree. An OpenROAD session reads the kit's LEFs, the TT cell Liberty and the
-SRAMs' Liberty, the final DEF and the final TT SPEF, and then the functional
-constraints with the tree taken as built. It sets the clocks propagated and
-removes the derates. For each interface it collects the registers that the
-input ports reach (``get_fanout -endpoints_only -only_cells``) and those that
+The check does not print the mean arrival of the port registers alone, so
+``make port-clock`` measures it with OpenSTA in the router's Tcl shell
+(``scripts/reports/port_clock.tcl``), one corner a session, because OpenSTA
+mixes corners that are loaded together. Each session reads the kit's LEFs,
+that corner's cell Liberty and the SRAMs' Liberty, the final database and
+that corner's SPEF, and then the functional constraints with the tree taken
+as built. It sets the clocks propagated and removes the derates, as the
+check does. For each interface it collects the registers that the input
+ports reach (``get_fanout -endpoints_only -only_cells``) and those that
 drive the output ports (``get_fanin -startpoints_only -only_cells``), leaves
-out clock gates, and averages ``arrival_max_rise`` over their clock pins. The
-SS and FF arrivals of the same pins were read from the arrivals that
-``check-clock`` prints for each sink in its session for that corner. At TT
-the two agree to within 0.05 ps on all pins.
+out clock gates, and averages ``arrival_max_rise`` over their clock pins.
+The table comes from ``make port-clock`` with ``PORT_STAGES`` set to the
+build folder of ``signoff_pins``. At each
+corner the mean of the 414 port registers agrees within 0.1 ps with the
+arrivals that ``check-clock`` prints for the same registers from the DEF.
 
-The ring clock's tree is small: 427 sinks, 131.8 ps of insertion delay at SS
-(97.5 ps at TT, 78.2 ps at FF) and 5.3 ps of skew, from ``check-clock``. Its
-mean arrival is 129.4 ps at SS, 95.1 ps at TT and 75.8 ps at FF.
+The ring clock's tree is small: 427 sinks, 144.5 ps of insertion delay at SS
+(105.0 ps at TT, 82.9 ps at FF) and 3.4 ps of skew at SS (3.2 ps at TT,
+4.1 ps at FF), from ``check-clock``. Its mean arrival is 142.8 ps at SS,
+103.1 ps at TT and 81.0 ps at FF.
 
 The timing models carry the insertion delay of both clocks as clock tree path
 tables, indexed by the slew at the clock pin, so your timing at the top sees
