@@ -66,7 +66,8 @@ placed in orientation N (R0).
        and the clock entry
 
 The outline was frozen at the RTL freeze from the scan-inserted netlist at a
-starting utilization of 52%. The Quilotoa-RTX specification derives it
+starting utilization of 52%, and ``check-utilization`` gives 52.1% on the
+floorplan of the release database. The Quilotoa-RTX specification derives it
 (Floorplan, and RTL freeze).
 
 Pins
@@ -177,7 +178,8 @@ net (at x - 1.562 and x + 4.688 for a VDD bump, x - 4.688 and
 x + 1.562 for a VSS bump). Below M8 the grid carries M7 straps (0.544 um at
 10.8 um), M6 and M5 straps (at 5.4 um), the M1 and M2 rails, and M5 straps
 over the SRAMs' M4 supply pins. The Quilotoa-RTX specification gives the
-reasons (Power grid and IR drop).
+reasons (Power grid and IR drop). The grid is the same as in release 1.0, and
+the strap counts above were counted again in the final DEF of release 1.1.
 
 The drop analysis fed each net only at the feed points that the power grid
 stage writes into the sign-off settings. Each bump gives four points, 2 um
@@ -387,8 +389,8 @@ the release runs as follows.
      - The synchronizer releases the core on the second ``clk`` edge. Each
        lane then clears its 256 rows, and ``nack_ready`` and ``trim_ready``
        rise together. The bench measured 260 ``clk`` cycles from the rise of
-       ``rst_n`` to the rise of both readies, in each core reset of the bench
-       runs of ``signoff_second``. The ring sees the end of the sweep as
+       ``rst_n`` to the rise of both readies, in each of the 16 core resets
+       of the twelve bench runs of ``signoff_pins``. The ring sees the end of the sweep as
        STATUS bit 0.
    * - Ring (``ring_rst_n``)
      - The node takes its first byte at the third rising edge of
@@ -555,7 +557,8 @@ Views
 
 You receive the views in ``build/quilotoa_rtx/handoff/``, which ``make
 handoff`` fills from the final database, with a manifest of their SHA-256
-sums. All come from the routed database of ``signoff_clean``.
+sums. All come from the release 1.1 database that run ``signoff_pins``
+judged.
 
 .. list-table::
    :header-rows: 1
@@ -581,7 +584,7 @@ sums. All come from the routed database of ``signoff_clean``.
        built
    * - ``views/quilotoa_rtx_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - Parasitics of the routed design. The kit has one set of extraction
-       rules, so the three files are the same.
+       rules, so the three files are the same (sha256 1b21eeecc8ac).
    * - ``6_final.gds``
      - Layout merged from the final DEF and the standard cells' layouts.
        The SRAMs have no layout in the kit and stay empty cells, which you
@@ -601,8 +604,8 @@ limit 5 ps). The models are written without the analysis derates, so apply
 your own derates to them. A reset input's arc is a recovery check against the
 model's clock pin, because a Liberty arc can't ignore clock latency as the
 block's maximum delay on the reset pins does. On the release database
-sign-off found +41.4 ps of setup slack in ``func`` at SS and +13.8 ps of hold
-slack at FF.
+sign-off found +38.9 ps of setup slack in ``func`` at SS and +13.0 ps of hold
+slack at FF (run ``signoff_pins``).
 
 Both modes share the structure below and differ in their periods and case
 analysis.
@@ -683,6 +686,13 @@ uncertainty, so a burst gets 1.176 - 0.470 - 0.035 = 0.67 ns inside the block.
 The ready inputs are the tightest paths at the ports, because each is the
 load enable of its stream's output register. The Quilotoa-RTX specification
 gives the split of each interface (Timing).
+
+Every interface keeps its budget on the release database. The worst output
+path in ``func`` at SS has +308.4 ps of slack (``window_data[12]``, run
+``signoff_pins``), and the worst hold path to an output has +54.0 ps at FF
+(``ring_out_valid``). The worst setup and hold slack of each interface, from
+``make port-report``, are given in the record Fixed pin plan against release
+1.0 (Port paths).
 
 The constraints hold these exceptions, each in both modes:
 
@@ -801,7 +811,7 @@ The following figures rest on estimates:
 - The SRAM power counts a stated access power of 3.0 mW for each list SRAM
   and 1.8 mW for each state SRAM at full access rate, 19.2 mW for the eight.
   The power that the SRAMs' Liberty gives comes on top of it, which is why
-  the virus figure reaches 38.7 mW, so the SRAM power and the drop near the
+  the virus figure reaches 38.7 mW in run ``signoff_pins``, so the SRAM power and the drop near the
   SRAMs are likely counted high.
 - Activity comes from simulation without cell delays, so glitch power is left
   out.
