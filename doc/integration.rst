@@ -729,21 +729,21 @@ have filled to the end of the offered traffic (4,116 ns for the virus and
 virus, and ``make ir-signoff-sustained`` runs the same two checks on the
 sustained workload with the same SRAM power and feed points.
 
-The release figures are those of the virus in run ``signoff_clean``. The
-release database has had no sustained run, so both workloads are also given
-from run ``ir_sustained_signoff``, which measured them side by side on a
-database built after the release. Compare the two workloads within that run.
+The release figures are those of the virus in run ``signoff_pins``. Run
+``ir_sustained_signoff`` measured both workloads side by side on the same
+database (``6_final.def`` sha256 8f126327dfb1), and its virus figures agree
+with those of ``signoff_pins``. Compare the two workloads within that run.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - Figure
-     - Virus, release (``signoff_clean``)
+     - Virus, release (``signoff_pins``)
      - Virus (``ir_sustained_signoff``)
      - Sustained (``ir_sustained_signoff``)
    * - Power, SRAMs included
-     - 58.9 mW
+     - 59.1 mW
      - 59.1 mW
      - 51.9 mW
    * - SRAMs (estimate: stated access power and Liberty power)
@@ -751,15 +751,15 @@ database built after the release. Compare the two workloads within that run.
      - 38.7 mW
      - 38.6 mW
    * - Standard cells
-     - 20.2 mW (clock 4.1, registers 7.8, logic 8.3)
+     - 20.3 mW (clock 4.3, registers 7.7, logic 8.3)
      - 20.3 mW (clock 4.3, registers 7.7, logic 8.3)
      - 13.2 mW (clock 4.1, registers 5.5, logic 3.6)
    * - Static drop, VDD
-     - 1.10% (7.71 mV)
+     - 1.13% (7.88 mV)
      - 1.13% (7.88 mV)
      - 1.05% (7.36 mV)
    * - Static drop, VSS
-     - 0.98% (6.86 mV)
+     - 1.03% (7.24 mV)
      - 1.03% (7.24 mV)
      - 0.97% (6.76 mV)
 
@@ -771,17 +771,16 @@ as in run ``ir_sustained_signoff`` (1.537).
 
 The limit is a static drop of 3% per rail at 1.2 times the virus power, which
 is 2.5% at the virus power. At 1.2 times the release virus power the block's
-own drop, from the bump pads to the cells, is 9.25 mV (1.32%) on VDD and 8.24
-mV (1.18%) on VSS, 44% and 39% of the limit. That leaves 11.75 mV on VDD and
-12.76 mV on VSS for the package and the grid above the bumps. Budget your own
+own drop, from the bump pads to the cells, is 9.46 mV (1.35%) on VDD and 8.69
+mV (1.24%) on VSS, 45% and 41% of the limit. That leaves 11.54 mV on VDD and
+12.31 mV on VSS for the package and the grid above the bumps. Budget your own
 drop against these figures, because the drops of the levels add.
 
 The worst VDD drop of every run lies at the clock buffer of lane 1's list
 SRAM (85.0, 166.1 um), under the north edge, where the strip above the top
-bump row (y = 125 um) is fed from below only. On VSS the release virus has
-its worst point at the same buffer, and run ``ir_sustained_signoff`` has it
-at a clock buffer 2.6 um right of lane 3's state SRAM (187.1, 69.7 um) for
-both workloads. The sustained drop is lower than the virus drop, and per
+bump row (y = 125 um) is fed from below only. On VSS every run of the
+release database has its worst point at a clock buffer 2.6 um right of lane
+3's state SRAM (187.1, 69.7 um), for both workloads. The sustained drop is lower than the virus drop, and per
 milliwatt the two differ by about 7%. Note that sign-off counts every SRAM at
 its full access power, although the sustained workload enables them on 75%
 of the cycles (87.5% in lane 3), so the sustained SRAM power is counted high
