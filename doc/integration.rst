@@ -764,10 +764,12 @@ with those of ``signoff_pins``. Compare the two workloads within that run.
      - 0.97% (6.76 mV)
 
 The project check ``check-power-ratio`` gives the standard-cell power of
-both workloads from RTL activity on the release database (25.17 and 16.38
-mW, ratio 1.537, at least 1.25). It counts activity differently from the
-sign-off power check, so its figures differ, although the ratio is the same
-as in run ``ir_sustained_signoff`` (1.537).
+both workloads from RTL activity. The figures given here are those of release
+1.0 (run ``signoff_clean``: 25.17 and 16.38 mW, ratio 1.537, at least 1.25),
+because the check had not finished on the release 1.1 database when these
+figures were gathered. It counts activity differently from the sign-off
+power check, so its figures differ, although its ratio on release 1.0 equals
+that of run ``ir_sustained_signoff`` (1.537).
 
 The limit is a static drop of 3% per rail at 1.2 times the virus power, which
 is 2.5% at the virus power. At 1.2 times the release virus power the block's
