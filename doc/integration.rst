@@ -599,8 +599,10 @@ the top, use the netlist and SPEF with the shift constraints.
 
 Each model's port arcs (setup and hold at the inputs, clock to output at the
 outputs) agree with flat timing of the routed database at the same corner
-within 1 ps for every port group at SS, TT and FF (``check-timing-model``,
-limit 5 ps). The models are written without the analysis derates, so apply
+within 0.9 ps for each of the nine port groups at SS, TT and FF, the resets
+and scan ports included (``check-timing-model`` on the release database,
+limit 5 ps). The largest difference is +0.90 ps, on ``ring_out_data[2]`` at
+FF. The models are written without the analysis derates, so apply
 your own derates to them. A reset input's arc is a recovery check against the
 model's clock pin, because a Liberty arc can't ignore clock latency as the
 block's maximum delay on the reset pins does. On the release database
