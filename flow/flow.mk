@@ -82,13 +82,18 @@ floorplan-check: $(PLACED) $(FLOW_RESULTS)/2_3_scan_swap.def floorplan-check-bad
 	[ $$status -eq 0 ] || exit $$status; \
 	echo "Pin plan check on $(FLOW_RESULTS)/3_3_detail_place.def"; \
 	python3 scripts/checks/check_pin_plan.py $(FLOW_RESULTS)/3_3_detail_place.def --doc doc/pin_plan.rst \
-		> $(FLOW_LOGS)/pin_plan_check.log 2>&1; status=$$?; \
+		--chains $(FLOW_RESULTS)/scan_chains.txt > $(FLOW_LOGS)/pin_plan_check.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL)' $(FLOW_LOGS)/pin_plan_check.log | head -n 5; \
 	[ $$status -eq 0 ] || exit $$status; \
 	python3 scripts/checks/check_pin_plan.py tests/cases/pins_moved.def > $(FLOW_LOGS)/pin_plan_bad.log 2>&1 \
 		&& { echo "Bad case: the pin plan check passed a moved pin"; exit 1; }; \
 	tail -n 1 $(FLOW_LOGS)/pin_plan_bad.log | grep -qx FAIL || { echo "Bad case: the pin plan check did not judge"; exit 1; }; \
-	echo "Bad case: the pin plan check failed a moved pin as it must"
+	echo "Bad case: the pin plan check failed a moved pin as it must"; \
+	python3 scripts/checks/check_pin_plan.py tests/cases/chains_far.def --chains tests/cases/chains_far.txt \
+		> $(FLOW_LOGS)/pin_plan_chains_bad.log 2>&1 \
+		&& { echo "Bad case: the pin plan check passed a chain end far from its pin"; exit 1; }; \
+	tail -n 1 $(FLOW_LOGS)/pin_plan_chains_bad.log | grep -qx FAIL || { echo "Bad case: the chain end check did not judge"; exit 1; }; \
+	echo "Bad case: the pin plan check failed a far chain end as it must"
 
 floorplan-check-bad: $(PLACED) $(FLOW_RESULTS)/2_3_scan_swap.def
 	@mkdir -p $(FLOW_LOGS)

@@ -53,6 +53,66 @@ def read_def_pins(path):
     return units, die, pins
 
 
+def read_components(path, wanted):
+    """Return {instance: (x, y)} in database units for the wanted instances of a DEF."""
+    found = {}
+    placement = re.compile(r"^\s*- (\S+) \S+.*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("PINS") or line.startswith("NETS"):
+                break
+            match = placement.match(line)
+            if match and match.group(1) in wanted:
+                found[match.group(1)] = (int(match.group(2)), int(match.group(3)))
+    return found
+
+
+def read_chains(path):
+    """Return [(clock, [flops])] in chain order from the scan stitch's chain file."""
+    chains = []
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words and words[0] == "chain":
+            if int(words[1]) != len(chains):
+                raise CannotRun(f"{path}: chain {words[1]} out of order")
+            chains.append((words[3], []))
+        elif words and chains:
+            chains[-1][1].append(words[0])
+    if not chains:
+        raise CannotRun(f"{path} holds no chains")
+    return chains
+
+
+def compare_chains(check, def_path, chains_path, plan_path, limit_um, clocks):
+    """Hold each chain's clock to the plan's chain numbers and its ends near its scan pair."""
+    units, die, found = read_def_pins(def_path)
+    planned = read_pins(plan_path, units)
+    chains = read_chains(chains_path)
+    ends = {flops[0] for clock, flops in chains if flops} | {flops[-1] for clock, flops in chains if flops}
+    places = read_components(def_path, ends)
+    worst = 0.0
+    for index, (clock, flops) in enumerate(chains):
+        expected = clocks.get(index)
+        if expected is None or clock != expected:
+            check.miss(f"chain {index} is on {clock}, the plan's pins expect {expected}")
+        for end, port in ((flops[0], f"scan_in[{index}]"), (flops[-1], f"scan_out[{index}]")):
+            if end not in places or port not in planned:
+                check.miss(f"chain {index}: no place for {end} or no planned pin {port}")
+                continue
+            group, edge, layer, offset = planned[port]
+            x, y = places[end]
+            if edge != "bottom":
+                check.miss(f"{port} is not on the bottom edge")
+                continue
+            distance = (abs(x - offset) + abs(y - die[1])) / units
+            worst = max(worst, distance)
+            if distance > limit_um:
+                check.miss(f"chain {index}: {end} lies {distance:.1f} um from {port}, more than {limit_um:g} um")
+        check.say(f"chain {index:2d} on {clock}: ends {places.get(flops[0])} and {places.get(flops[-1])}")
+    check.say(f"chain ends within {worst:.1f} um of their scan pins (limit {limit_um:g} um)")
+    check.figure("scan_chain_end_distance_um", round(worst, 1))
+
+
 def compare(check, def_path, plan_path, depth_um, width_um):
     units, die, found = read_def_pins(def_path)
     try:
@@ -108,6 +168,15 @@ def main_for(options):
     def main(check):
         need_file(options.plan, "pin plan")
         compare(check, need_file(options.def_file, "layout"), options.plan, options.depth, options.width)
+        if options.chains:
+            clocks = {}
+            for item in options.chain_clocks.split(","):
+                clock, span = item.split(":")
+                first, _, last = span.partition("-")
+                for index in range(int(first), int(last or first) + 1):
+                    clocks[index] = clock
+            compare_chains(check, options.def_file, need_file(options.chains, "chain file"), options.plan,
+                           options.chain_limit, clocks)
         if options.doc:
             committed = need_file(options.doc, "pin table").read_text()
             if committed != table(read_groups(options.plan)):
@@ -122,6 +191,11 @@ if __name__ == "__main__":
     parser.add_argument("def_file")
     parser.add_argument("--plan", default=str(PLAN))
     parser.add_argument("--doc", help="generated pin table that must match the plan")
+    parser.add_argument("--chains", help="scan chain file of the stitch, to hold each chain's ends to its pins")
+    parser.add_argument("--chain-limit", type=float, default=60.0,
+                        help="largest Manhattan distance in um from a chain end to its scan pin")
+    parser.add_argument("--chain-clocks", default="clk:0-14,ring_clk:15",
+                        help="clock of each chain number, as the constraints and the pin plan expect")
     parser.add_argument("--depth", type=float, default=0.084, help="pin depth into the die in um")
     parser.add_argument("--width", type=float, default=0.024, help="pin width along the edge in um")
     options = parser.parse_args()

@@ -48,11 +48,12 @@ check-power-ratio:
 check-timing-model:
 	$(CHECKS_PYTHON) $(CHECKS)/check_timing_model.py $(FINAL_DEF)
 
-# Pins of the final layout and the integration notes' table against the pin plan
+# Pins of the final layout, the scan chain ends and the integration notes' table against the pin plan
 PIN_TABLE := doc/pin_plan.rst
 
 check-pin-plan:
-	$(CHECKS_PYTHON) $(CHECKS)/check_pin_plan.py $(FINAL_DEF) --doc $(PIN_TABLE)
+	$(CHECKS_PYTHON) $(CHECKS)/check_pin_plan.py $(FINAL_DEF) --doc $(PIN_TABLE) \
+		--chains $(CHECKS_STAGES)/scan_chains.txt
 
 pin-table:
 	$(CHECKS_PYTHON) scripts/pins/pin_table.py $(PIN_TABLE)
@@ -94,4 +95,6 @@ check-cases:
 	$(call expect_fail,timing_model_late_clock,$(CHECKS_PYTHON) $(CHECKS)/check_timing_model.py $(FINAL_DEF) \
 		--model $(abspath $(CHECKS_DIR_CASES))/timing_model_late_clock_{corner}.lib --corners SS)
 	$(call expect_fail,pins_moved,$(CHECKS_PYTHON) $(CHECKS)/check_pin_plan.py $(CHECKS_CASES)/pins_moved.def)
+	$(call expect_fail,chains_far,$(CHECKS_PYTHON) $(CHECKS)/check_pin_plan.py $(CHECKS_CASES)/chains_far.def \
+		--chains $(CHECKS_CASES)/chains_far.txt)
 	@echo "check-cases: every check failed on its bad case"
