@@ -125,6 +125,15 @@ checkerboard. With the block at N, the bump centres lie at 25 + 50i um from
 the die origin in both directions, which gives four bump columns and three
 rows on this outline. The analysis takes a 16 um landing pad for each bump.
 
+The drop figures hold only for this alignment. You must place each instance
+so that its origin lies on the top level's 50 um bump grid with a VDD bump at
+(25, 25) in the block's own coordinates. The die (208.548 x 167.400 um) is
+not a multiple of 50 um, so four instances abutted at the die pitch would
+see other bump positions. The third of them, for example, would have its
+first bump row at y = 40.2 um, and its south strip would lie farther from a
+bump than the analysis assumed. An instance off the grid needs its own drop
+analysis.
+
 .. list-table::
    :header-rows: 1
 

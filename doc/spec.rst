@@ -468,8 +468,10 @@ freeze holds 9,303 um2 of cells, which gives the frozen outline below.
 Each lane's two SRAMs stand in one column against the north core edge, the
 state SRAM below the list SRAM and flipped, so that both read buses meet
 mid-column where the read-cycle arithmetic sits. The column is about 128 um
-tall, halos included, which leaves a south strip of 24 um at a 152 um height.
-The strip must be at least 14 um, because rows under 14 um beside a macro get
+tall, halos included, which would have left a south strip of 24 um at the
+planned 152 um height. The frozen core is 165.24 um tall, so the strip below
+the columns (126.54 um from the north core edge) is 38.7 um. The strip must
+be at least 14 um, because rows under 14 um beside a macro get
 no taps. It holds the ring node, the test logic and the clock entry. A core
 under 142 um tall (a netlist under about 4,700 um2) places the state SRAM
 beside the list SRAM instead.
@@ -499,7 +501,7 @@ list SRAM near the north edge.
 
 Each lane's logic lies against its own column's pin edge, where the read,
 write-back and hold-buffer traffic crowds. The four columns take 67 um of the
-190 um width. Wires between the ingest unit, the far lanes and the arbiter
+206.4 um core width. Wires between the ingest unit, the far lanes and the arbiter
 cross the columns on M5 to M7.
 
 .. list-table::
@@ -643,8 +645,11 @@ record twice or halve the stream, so it is not done.
 The clock tree reaches every register and the eight SRAM clock pins with an
 insertion delay of at most 350 ps and a skew of at most 80 ps at every corner.
 Registers on port paths must lie within 59 ps (5% of the period) of the mean
-arrival. The edge registers sit about 245 um of wire from the clock pin
-against about 110 um for lane logic, so they get their own balanced branches.
+arrival. With the pin plan, the port registers at the west and east edges
+sit up to about 185 um of wire from the clock pin, and the list SRAMs of
+lanes 0 and 3 have their clock pins about 227 um away. The port registers get
+their own branches, balanced to the mean arrival, because their 59 ps limit
+is tighter than the skew limit.
 
 The read cycle (R to R + 1) is the tightest internal cycle. It has about
 1.176 - 0.035 - 0.24 = 0.9 ns after the SRAM clock-to-output of 218 ps plus
