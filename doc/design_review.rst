@@ -7,7 +7,10 @@ against the floorplan, timing budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards. Each fault below was shown with
 a failing case, and the plan was fixed before the specification was written.
 Rows 1 to 15 come from the first review. Rows 16 to 21 come from a second
-review of the fixed plan, and complete rows 2, 6, 9 and 10.
+review of the fixed plan, and complete rows 2, 6, 9 and 10. Rows 22 to 27 come
+from a review of the fixed pin plan and the scan chain bands of release 1.1,
+which also worked the pin counts, tracks, spacing, spans and port budgets of
+the plan and found them sound.
 
 The bench runs named in the last column are those of the top-level testbench
 (``+test=NAME``). The self-test of the reference model is
@@ -191,3 +194,53 @@ The bench runs named in the last column are those of the top-level testbench
      - Outside the open-bit-0 load, the long-idle reload and a trim's
        provisional base, the next PSN only moves forward.
      - test=directed (go-back cases 6 to 10), model self-test
+   * - 22
+     - The stitch shares spare chains by length, so the ring clock gets a
+       second chain once its flops exceed the core's over 14 (600 ring flops
+       against 8,000 core flops). Its flops at x = 16 to 31 um would then
+       feed the pins of chain 14 at x = 187 um, against the constraints.
+     - Medium
+     - The pin plan check requires chains 0 to 14 on ``clk`` and 15 on
+       ``ring_clk``. The stitch itself is unchanged in release 1.1, where 423
+       ring flops against 11,243 core flops give the ring one chain.
+     - ``check-pin-plan``, CI floorplan check, bad case ``chains_far``
+   * - 23
+     - The scan pairs stand where the release 1.0 bands were, but bands are
+       computed again from each placement, and nothing held a chain's ends
+       near its pins. Wide bands (chain 7, about 82 to 123 um) put an end
+       about 20 um from its pin.
+     - Medium
+     - The pin plan check fails a chain end more than 60 um (Manhattan) from
+       its pin. Release 1.1's worst end lies 43.6 um away. Shift at 100 MHz
+       has 5.97 ns for the wire inside the block.
+     - ``check-pin-plan``, CI floorplan check, bad case ``chains_far``
+   * - 24
+     - The drop analysis puts bumps at 25 + 50i um from the block's origin,
+       but the die (208.548 x 167.400 um) is not a multiple of 50 um. A third
+       instance abutted at the die pitch has its first bump row at 40.2 um.
+     - Medium
+     - The integration notes require each instance's origin on the top's
+       50 um bump grid with a VDD bump at (25, 25), and an own analysis off it.
+     - Integration notes, Power grid and bumps
+   * - 25
+     - The specification put the edge registers about 245 um of wire from
+       the clock pin. With the pin plan the farthest port register lies
+       about 185 um away and the list SRAM clock pins of lanes 0 and 3 about
+       227 um.
+     - Low
+     - Distances corrected in the specification (Clocking).
+     - Specification
+   * - 26
+     - The specification still gave the planned 24 um south strip and a
+       190 um width, where the frozen core gives 38.7 um and 206.4 um.
+     - Low
+     - Corrected in the specification (Floorplan).
+     - Specification
+   * - 27
+     - The stitch removes the old nets behind the scan outputs but not those
+       on the scan inputs, so a tie cell that fed only scan inputs could be
+       left driving nothing.
+     - Low
+     - No fix needed in release 1.1: all 107 tie cells of its final netlist
+       drive a load (each tie net has a second connection).
+     - Final netlist of ``signoff_pins``, counted once
