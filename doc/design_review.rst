@@ -228,7 +228,7 @@ The bench runs named in the last column are those of the top-level testbench
        about 185 um away and the list SRAM clock pins of lanes 0 and 3 about
        227 um.
      - Low
-     - Distances corrected in the specification (Clocking).
+     - Distances corrected in the specification (Timing).
      - Specification
    * - 26
      - The specification still gave the planned 24 um south strip and a
