@@ -197,6 +197,10 @@ Whole block
      - 9.2 / 6.8 / 7.5 ps
      - 9.9 / 6.6 / 4.9 ps
      - ``check-clock``
+   * - Farthest scan chain end from its scan pin (Manhattan)
+     - 205 um (chain 1's tail)
+     - 43.6 um (chain 15's tail)
+     - ``check-pin-plan`` with ``--chains``
    * - SLVT share of instances
      - 7.47%
      - 9.20%
