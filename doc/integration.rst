@@ -11,14 +11,15 @@ are given in the Quilotoa-RTX interface, and this guide adds what you need to
 place, feed, clock and test the block in the NIC top level.
 
 You receive release 1.1. It was built by ``make signoff`` from a clean
-checkout of commit ae94bf8 (run ``signoff_clean_1_1``) and signed off with
-``--release`` (run ``release_1_1``). Its routed database (``6_final.def``,
-sha256 8f126327dfb1) is the one that ``make gds views`` built from commit
-d207b2c and that the whole sign-off run ``signoff_pins`` judged (SIGNOFF
-PASS). No later commit changes the RTL, the constraints or the layout flow,
-and the flow is deterministic, so both builds give the same database. The
-figures below were measured on it in run ``signoff_pins`` and in ``make
-checks`` on the same build, unless they name another run. Figures that rest
+checkout of commit ae94bf8 (run ``signoff_clean_1_1``, SIGNOFF PASS and every
+project check passed) and signed off with ``--release`` from a second clean
+checkout of the same commit (run ``release_1_1``, SIGNOFF PASS). Both builds
+gave the routed database (``6_final.def``, sha256 8f126327dfb1) that ``make
+gds views`` built from commit d207b2c and that the recorded run
+``signoff_pins`` judged, the same file in all three. The figures below were
+measured on that database in run ``signoff_pins`` and its ``make checks``,
+and those that the release runs repeat came out the same, unless they name
+another run. Figures that rest
 on the SRAMs' typical-only views are estimates and are marked so.
 
 Release 1.1 has the RTL, outline, constraints and port budgets of release
@@ -740,47 +741,39 @@ have filled to the end of the offered traffic (4,116 ns for the virus and
 virus, and ``make ir-signoff-sustained`` runs the same two checks on the
 sustained workload with the same SRAM power and feed points.
 
-The release figures are those of the virus in run ``signoff_pins``. Run
-``ir_sustained_signoff`` measured both workloads side by side on the same
-database (``6_final.def`` sha256 8f126327dfb1), and its virus figures agree
-with those of ``signoff_pins``. Compare the two workloads within that run.
+The figures below come from the release run ``signoff_clean_1_1``: the virus
+from its whole sign-off run, and the sustained workload from its ``make
+ir-signoff-sustained`` run on the same database. They equal those of runs
+``signoff_pins`` and ``ir_sustained_signoff`` on the same DEF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 40 30 30
 
    * - Figure
-     - Virus, release (``signoff_pins``)
-     - Virus (``ir_sustained_signoff``)
-     - Sustained (``ir_sustained_signoff``)
+     - Virus
+     - Sustained
    * - Power, SRAMs included
-     - 59.1 mW
      - 59.1 mW
      - 51.9 mW
    * - SRAMs (estimate: stated access power and Liberty power)
      - 38.7 mW
-     - 38.7 mW
      - 38.6 mW
    * - Standard cells
-     - 20.3 mW (clock 4.3, registers 7.7, logic 8.3)
      - 20.3 mW (clock 4.3, registers 7.7, logic 8.3)
      - 13.2 mW (clock 4.1, registers 5.5, logic 3.6)
    * - Static drop, VDD
      - 1.13% (7.88 mV)
-     - 1.13% (7.88 mV)
      - 1.05% (7.36 mV)
    * - Static drop, VSS
-     - 1.03% (7.24 mV)
      - 1.03% (7.24 mV)
      - 0.97% (6.76 mV)
 
 The project check ``check-power-ratio`` gives the standard-cell power of
-both workloads from RTL activity. The figures given here are those of release
-1.0 (run ``signoff_clean``: 25.17 and 16.38 mW, ratio 1.537, at least 1.25),
-because the check had not finished on the release 1.1 database when these
-figures were gathered. It counts activity differently from the sign-off
-power check, so its figures differ, although its ratio on release 1.0 equals
-that of run ``ir_sustained_signoff`` (1.537).
+both workloads from RTL activity: 25.44 mW for the virus and 16.76 mW for the
+sustained workload, a ratio of 1.517 (at least 1.25), in the ``make checks``
+of run ``signoff_clean_1_1``. It counts activity differently from the
+sign-off power check, so its figures differ from the table's.
 
 The limit is a static drop of 3% per rail at 1.2 times the virus power, which
 is 2.5% at the virus power. At 1.2 times the release virus power the block's
@@ -803,13 +796,13 @@ by up to about 4.2 mW.
    :width: 400
    :alt: Static drop of the virus workload
 
-   Static drop of the virus workload (run ``ir_sustained_signoff``).
+   Static drop of the virus workload (run ``signoff_clean_1_1``).
 
 .. figure:: ir_sustained.png
    :width: 400
    :alt: Static drop of the sustained workload
 
-   Static drop of the sustained workload (run ``ir_sustained_signoff``).
+   Static drop of the sustained workload (run ``signoff_clean_1_1``).
 
 Estimates and gaps
 ------------------
