@@ -107,11 +107,47 @@ Each run's record stands beside this table.
      - 0
      - 18,784
    * - ``ir_sustained_signoff``
-     - sign-off power and ir on the virus and the sustained workload, on a
-       database built after release 1.0
+     - sign-off power and ir on the virus and the sustained workload, on the
+       pin-plan database of ``signoff_pins``
      - 
      - 
      - 
      - 
      - 
      - 
+   * - ``signoff_pins``
+     - GDS and views with the fixed pin plan, whole sign-off with
+       ``--record`` and the project's checks
+     - +38.9
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - 18,775
+   * - ``pins_bench_power``
+     - sign-off bench and power only, on the database of ``signoff_pins``
+       with the bench of ae94bf8: same bench figures and virus power
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``signoff_clean_1_1``
+     - ``make signoff`` from a clean checkout of release 1.1: synthesis to
+       GDS, whole sign-off, sustained power and ir, and the project's checks
+     - +38.9
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - 18,775
+   * - ``release_1_1``
+     - whole sign-off with ``--release`` from a second clean checkout of
+       release 1.1
+     - +38.9
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - 18,775
