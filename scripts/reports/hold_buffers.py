@@ -18,7 +18,7 @@ CLASSES = (
     ("port", "input port to register (D)"),
     ("output", "output ports"),
     ("gate", "clock-gate enables (ENA)"),
-    ("scan_enable", "scan enables (SE)"),
+    ("scan_enable", "scan enables (SE of scan flops and clock gates)"),
     ("test", "test controls to D"),
     ("reset", "reset removal"),
     ("none", "no timed endpoint"),
@@ -99,12 +99,12 @@ def endpoint_class(pin, masters, start):
         fail(f"no cell {instance} for endpoint {pin}")
     if master.startswith("fakeram"):
         return "sram"
+    if port == "SE":
+        return "scan_enable"
     if master.startswith("ICG"):
         return "gate"
     if port == "SI":
         return "scan"
-    if port == "SE":
-        return "scan_enable"
     if port in ("RESETN", "SETN"):
         return "reset"
     if port == "D":
