@@ -104,6 +104,12 @@ foreach iterm $sram_clock_pins {
     [$leaf getName] [expr {double($leaf_distance) / $dbu}]]
 }
 
+# Order the scan chains by clock leaf
+# Links between flops on different leaves carried 97% of the scan-link hold
+# buffers of release 1.1, with up to 19 ps of skew at the fast corner, so
+# each chain now takes the flops of one leaf in a row.
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # Measure the tree alone
 # Derates are taken off while the tree is judged, because its targets are
 # for the tree itself, and come back with the constraints below.
@@ -123,7 +129,7 @@ estimate_parasitics -placement
 # Repair limits and setup, then hold
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_hold $hold_margin_early_ps
 
 # Legalize
 detailed_placement
@@ -145,7 +151,7 @@ while {[llength $pending]} {
   set widest [expr {max($widest, [llength $loads])}]
   foreach pin $loads {
     set cell [get_cells -of_objects $pin]
-    if {[regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
+    if {[regexp {^(BUF|INV|CKINV)} [get_property $cell ref_name]]} {
       lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
     } else {
       incr scan_enable_loads

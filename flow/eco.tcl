@@ -62,7 +62,7 @@ if {$change} {
   if {[info exists ::env(HOLD_REPAIR_OPTIONS)]} {
     set hold_options $::env(HOLD_REPAIR_OPTIONS)
   }
-  repair_timing -hold -hold_margin $hold_margin_ps -skip_cell_moves {*}$hold_options
+  repair_hold $hold_margin_ps -skip_cell_moves {*}$hold_options
 
   # Move only the new and resized cells
   set locked {}

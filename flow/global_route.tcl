@@ -32,7 +32,7 @@ report_setup_hold "Timing at global route"
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_hold $hold_margin_early_ps
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -13,7 +13,7 @@ FINAL_SPEF := $(foreach corner,$(PARASITIC_CORNERS),$(FLOW_RESULTS)/6_final_$(co
 # Each stamp holds the sums of the database that a stage reads, its scripts
 # and the constraints, so a stage restarts only when one of them changes.
 $(FLOW_RESULTS)/4_1_cts.inputs: $(FLOW_RESULTS)/3_3_detail_place.odb FORCE
-	$(call content_stamp,$< $(ROUTE_COMMON) flow/cts.tcl $(ROUTE_SDC))
+	$(call content_stamp,$< $(FLOW_RESULTS)/scan_chains.txt $(ROUTE_COMMON) flow/cts.tcl flow/scan_order.tcl $(ROUTE_SDC))
 
 $(FLOW_RESULTS)/5_1_grt.inputs: $(FLOW_RESULTS)/4_1_cts.odb FORCE
 	$(call content_stamp,$< $(ROUTE_COMMON) flow/global_route.tcl $(ROUTE_SDC))

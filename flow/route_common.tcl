@@ -12,10 +12,27 @@ set insertion_limit_ps 350
 set skew_limit_ps 80
 set port_offset_limit_ps 59
 
-# Repair
-# The SRAM inputs need about 50 ps of hold at every corner, and the margin
-# covers the gap between the estimates and the extracted wires.
-set hold_margin_ps 15
+# Hold margins
+# On the release 1.1 database sign-off's hold slack was at most 7.4 ps below
+# the change stage's at the same endpoint (port paths; 5.8 to 6.7 ps for SRAM
+# inputs, scan links and register paths), so the routed design is repaired to
+# 8 ps. One margin serves every class, because their worst gaps lie within
+# 1.6 ps. The tree and global route stages add 3 ps for the drop from
+# estimated to extracted wires (2.6 ps at global route).
+set hold_margin_ps 8
+set hold_margin_early_ps 11
+
+# Hold cells
+# The kit's delay cells are barred with the other thin cells, but one of them
+# gives the delay of two or three small buffers, which the SRAM inputs need
+# for their 50 ps of hold. They are allowed in hold repair alone.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc repair_hold {margin args} {
+  unset_dont_use $::hold_delay_cells
+  repair_timing -hold -hold_margin $margin {*}$args
+  set_dont_use $::hold_delay_cells
+}
 
 # Fill
 # Fill takes the flavour of its neighbours' implant, so every flavour is given.

@@ -53,7 +53,7 @@ PIN_TABLE := doc/pin_plan.rst
 
 check-pin-plan:
 	$(CHECKS_PYTHON) $(CHECKS)/check_pin_plan.py $(FINAL_DEF) --doc $(PIN_TABLE) \
-		--chains $(CHECKS_STAGES)/scan_chains.txt
+		--chains $(CHECKS_STAGES)/4_1_scan_chains.txt
 
 pin-table:
 	$(CHECKS_PYTHON) scripts/pins/pin_table.py $(PIN_TABLE)
