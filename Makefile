@@ -37,6 +37,7 @@ include scripts/handoff/handoff.mk
 include scripts/reports/hold.mk
 include scripts/reports/ir.mk
 include scripts/reports/ports.mk
+include scripts/reports/scan_enable.mk
 endif
 
 # Content stamps

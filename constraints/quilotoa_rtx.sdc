@@ -44,9 +44,8 @@ switch -- $timing_mode {
         set_case_analysis 0 [get_ports test_mode]
     }
     shift {
-        # Shift mode: every scan flop takes scan_in and every clock gate is open.
-        set_case_analysis 1 [get_ports scan_en]
-        # Shift mode: test_mode holds both synchronized resets inactive.
+        # Shift mode: test_mode is static for a whole test and holds both
+        # synchronized resets inactive. scan_en is timed below.
         set_case_analysis 1 [get_ports test_mode]
     }
 }
@@ -121,14 +120,40 @@ if {$timing_mode eq "flow"} {
     set_input_delay {*}$core_reference -min 0 [get_ports {scan_en test_mode}]
 }
 
+# Scan enable in shift
+#
+# scan_en falls after the last shift edge and must settle at every scan flop
+# and clock gate before the capture edge one period later, then rise again
+# before the next shift edge. It takes the scan share of the period from the
+# core clock, which clocks all but one chain. The tester pulses both clocks
+# from one tester clock in shift, so the ring chain sees the same edges.
+if {$timing_mode eq "shift"} {
+    set_input_delay {*}$core_reference -max $core_scan_budget [get_ports scan_en]
+    set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
+}
+
 # Clock domain crossings
 #
 # clk and ring_clk are asynchronous. Every crossing goes through a bit
 # synchronizer or is held data that such a synchronizer qualifies. Bound each
 # to one core period so that held data settles before the toggle that follows
 # it, and drop the hold check, which has no meaning between unrelated edges.
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# In shift the same holds, because only one of the two clocks pulses in a
+# capture cycle and a flop takes its scan input at every shift edge.
+#
+# In shift scan_en is timed on clk and also reaches the ring chain, which
+# shifts on the same tester edges. The core side's bound therefore runs from
+# the core registers to the ring registers there, so that scan_en stays an
+# ordinary shift path. Both ends name registers, because the block's timing
+# model is one register with both clocks, and -from the clock with a -through
+# list of register outputs made clock arrival reads about 500 times slower.
+set core_to_ring [list -from [get_clocks clk] -to [get_clocks ring_clk]]
+if {$timing_mode eq "shift"} {
+    set core_to_ring [list -from [all_registers -clock clk] -to [all_registers -clock ring_clk]]
+}
+# Core to ring crossings, bounded to one core period.
+set_max_delay -ignore_clock_latency 1176 {*}$core_to_ring
+set_false_path -hold {*}$core_to_ring
 # Ring to core crossings, bounded as above.
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

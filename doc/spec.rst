@@ -329,14 +329,17 @@ and acknowledge toggles, core readiness and the reset copies, each through a
 two-stage synchronizer, and the held command and snapshot data. The held data
 is stable for at least two destination cycles before the synchronized toggle
 selects it. The constraints therefore declare no clock groups. Every path
-between the clocks, in both modes, carries a maximum delay of one core period
-(1.176 ns) without clock latency, so that the held data settles in time after
-layout, and hold is not checked between them. No other timing exception is planned, and
-there is no multicycle path inside either clock.
+from the registers of one clock to those of the other, in both modes, carries
+a maximum delay of one core period (1.176 ns) without clock latency, so that
+the held data settles in time after layout, and hold is not checked between
+them. No other timing exception is planned, and there is no multicycle path
+inside either clock.
 
-In ``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks run
-at 100 MHz. ``test_mode`` holds both synchronized resets inactive, and
-``scan_en`` drives the test enable of every clock gate.
+In ``shift`` mode both clocks run at 100 MHz, ``test_mode`` is high and
+``scan_en`` is timed as an input. ``test_mode`` holds both synchronized resets
+inactive, and ``scan_en`` drives the scan enable of every scan flop and the
+test enable of every clock gate. Test clocking under Scan gives how the
+tester drives the clocks.
 
 Resets
 ------
@@ -634,6 +637,10 @@ included.
      - 4.0 ns
      - 5.97 ns
      - Port to chain end
+   * - Scan enable (``shift``)
+     - 4.0 ns
+     - 5.97 ns
+     - ``scan_en`` to every scan flop and clock gate
 
 The internal figure is the period less the external delay and the setup
 uncertainty (for bursts, 1.176 - 0.470 - 0.035 = 0.67 ns). The ready inputs
@@ -717,10 +724,49 @@ of the band and comes down the east half, so both of its ends lie at the
 south edge below its ``scan_in`` and ``scan_out`` pair. The scan ports in the
 RTL are tied off until stitching.
 
+Once the clock tree is built, each chain is ordered again by clock-tree leaf.
+It keeps its flops, its head and its tail, and takes the flops of one leaf in
+a row, so that nearly every link joins two flops on the same leaf and needs no
+hold buffer. The leaves follow the chain's path up the west half of its band
+and down the east half.
+
 ASAP7's scan flop has only an inverted output, so every stage inverts. A
 chain of ``n`` flops delivers its input inverted when ``n`` is odd, and the
 scan shift simulation and the pattern tools must account for it. SRAMs are
 not on the chains.
+
+Test clocking
+~~~~~~~~~~~~~
+
+A test runs both clocks from one tester clock at 100 MHz, with ``test_mode``
+high from start to end. In shift cycles the tester pulses ``clk`` and
+``ring_clk`` together, so all 16 chains shift on the same edges. In a capture
+cycle it pulses exactly one of the two clocks and holds the other low, so each
+pattern captures either the core (chains 0 to 14) or the ring domain (chain
+15).
+
+Capture takes one clock at a time because the two clocks are asynchronous in
+function and their trees are not balanced against each other (mean insertion
+215 ps for ``clk`` against 138 ps for ``ring_clk`` at SS in run
+``signoff_clean_1_1``). A capture edge shared by both would turn every
+crossing into a hold check between unrelated trees. With one clock per
+capture, a path between the domains is launched at the last shift edge and
+captured a whole period later, which its bound of one core period already
+covers. No edge then captures in one domain what the other launched on it, and
+at a shift edge a flop takes its scan input, so the hold check between the
+clocks stays dropped in ``shift`` as in ``func``. The pattern tools must
+capture each domain in patterns of its own.
+
+Every capture path inside a clock is timed from the last shift edge to the
+capture edge at 10 ns. ``scan_en`` falls after the last shift edge and must
+reach every scan flop and clock gate before the capture edge, then rises after
+the capture edge and must reach them before the next shift edge. It has the
+scan ports' budget of 4.0 ns outside the block and 0 ns minimum, counted from
+``clk`` at its mean register arrival, because 11,552 of its 11,980 loads are
+on ``clk``. The ring chain shifts on the same tester edges, so ``scan_en``
+reaches its 428 loads on ``ring_clk`` as an ordinary path at 10 ns and not as
+a crossing. ``test_mode`` stays a constant in timing, because it is static
+for a whole test.
 
 Targets
 -------
