@@ -75,7 +75,8 @@ VIEW_MODES := func shift
 VIEW_SOURCES := $(addprefix $(FLOW_RESULTS)/6_final,.odb .def .v) $(FINAL_SPEF)
 VIEWS := $(VIEW_DIR)/$(DESIGN).lef \
 	$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(DESIGN)_$(mode).sdc) \
-	$(foreach corner,$(PARASITIC_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
+	$(foreach corner,$(PARASITIC_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib) \
+	$(foreach corner,$(PARASITIC_CORNERS),$(VIEW_DIR)/$(DESIGN)_shift_$(corner).lib)
 VIEW_COPIES := $(VIEW_DIR)/$(DESIGN).v $(foreach corner,$(PARASITIC_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).spef)
 
 $(VIEW_DIR)/views.inputs: $(VIEW_SOURCES) FORCE

@@ -25,9 +25,15 @@ set constraints_dir [file dirname [file normalize $sdc_file]]
 
 # Read the design at one corner
 # The constraints of each mode are written at the slow corner, where setup is signed off.
+# A model view is a corner (SS) for func or the mode and corner (shift_SS).
 set mode ""
-regexp {^sdc_(func|shift)$} $view -> mode
-set corner [expr {$mode ne "" ? "SS" : $view}]
+set model_mode func
+set corner $view
+if {[regexp {^sdc_(func|shift)$} $view -> mode]} {
+  set corner SS
+} elseif {[regexp {^shift_(SS|TT|FF)$} $view -> corner]} {
+  set model_mode shift
+}
 foreach file [corner_liberty_files $corner] {
   read_liberty $file
 }
@@ -49,7 +55,7 @@ if {$mode ne ""} {
 # inputs then read about 25 ps better at the top than flat timing does.
 set sdc_dir $view_dir/sdc_$view
 file mkdir $sdc_dir
-foreach name {func.sdc quilotoa_rtx.sdc} {
+foreach name [list $model_mode.sdc quilotoa_rtx.sdc] {
   set source [open $constraints_dir/$name]
   set copy [open $sdc_dir/$name w]
   foreach line [split [read $source] \n] {
@@ -60,7 +66,7 @@ foreach name {func.sdc quilotoa_rtx.sdc} {
   close $source
   close $copy
 }
-read_sdc $sdc_dir/func.sdc
+read_sdc $sdc_dir/$model_mode.sdc
 set_propagated_clock [all_clocks]
 
 # Time gate inputs as sign-off does

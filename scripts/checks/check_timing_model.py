@@ -15,9 +15,14 @@ SCRIPT = Path(__file__).resolve().parent / "timing_model.tcl"
 DESIGN = "quilotoa_rtx"
 
 # Port groups, each in the mode that times it, with the clock that its delays count from
-# The scan ports are timed in func. In shift the test enable holds the clock
-# gates open, and OpenSTA passes no clock through such a gate, so a chain that
-# starts or ends behind one would be untimed.
+# The scan ports are timed in both modes, each against its own model, and
+# scan_en in shift, where it is free. OpenSTA passes no clock through a clock
+# gate whose test enable is held at 1, so the shift constraints must leave
+# scan_en free for the chains behind the gates to be timed there.
+SCAN_GROUPS = [
+    ("scan_core", "clk", [f"scan_in[{index}]" for index in range(15)] + [f"scan_out[{index}]" for index in range(15)]),
+    ("scan_ring", "ring_clk", ["scan_in[15]", "scan_out[15]"]),
+]
 GROUPS = {
     "func": [
         ("nack", "clk", ["nack_*"]),
@@ -27,12 +32,15 @@ GROUPS = {
         ("ring", "ring_clk", ["ring_in_*", "ring_out_*"]),
         ("reset", "clk", ["rst_n"]),
         ("ring_reset", "ring_clk", ["ring_rst_n"]),
-        ("scan_core", "clk", [f"scan_in[{index}]" for index in range(15)] + [f"scan_out[{index}]" for index in range(15)]),
-        ("scan_ring", "ring_clk", ["scan_in[15]", "scan_out[15]"]),
+        *SCAN_GROUPS,
+    ],
+    "shift": [
+        *SCAN_GROUPS,
+        ("scan_enable", "clk", ["scan_en"]),
     ],
 }
-# Clock ports, and the test controls that both modes hold constant
-UNTIMED = {"clk", "ring_clk", "scan_en", "test_mode"}
+# Clock ports, and the test control that both modes hold constant
+UNTIMED = {"clk", "ring_clk", "test_mode"}
 
 
 def model_ports(path):
@@ -147,8 +155,11 @@ def main(check):
     parser.add_argument("--spef", default=None,
                         help="extracted SPEF with {corner} in its name (default: 6_final_{corner}.spef beside the DEF)")
     parser.add_argument("--model", default=None,
-                        help="Liberty model with {corner} in its name (default: views/quilotoa_rtx_{corner}.lib "
+                        help="func Liberty model with {corner} in its name (default: views/quilotoa_rtx_{corner}.lib "
                              "beside the DEF)")
+    parser.add_argument("--shift-model", default=None,
+                        help="shift Liberty model with {corner} in its name (default: "
+                             "views/quilotoa_rtx_shift_{corner}.lib beside the DEF)")
     parser.add_argument("--lef", default=None, help="abstract LEF of the model (default: views/quilotoa_rtx.lef)")
     parser.add_argument("--constraints", default=str(ROOT / "constraints"), help="folder of func.sdc and shift.sdc")
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
@@ -159,25 +170,27 @@ def main(check):
     definition = need_file(options.def_file, "routed DEF").resolve()
     stages = definition.parent
     spef = options.spef or str(stages / "6_final_{corner}.spef")
-    model = options.model or str(stages / "views" / f"{DESIGN}_{{corner}}.lib")
+    models = {"func": options.model or str(stages / "views" / f"{DESIGN}_{{corner}}.lib"),
+              "shift": options.shift_model or str(stages / "views" / f"{DESIGN}_shift_{{corner}}.lib")}
     abstract = need_file(options.lef or stages / "views" / f"{DESIGN}.lef", "abstract LEF").resolve()
     constraints = {mode: need_file(Path(options.constraints) / f"{mode}.sdc", "constraints").resolve()
                    for mode in GROUPS}
     need_tool("openroad")
     folder = work_dir("timing_model")
-    check.say(f"flat timing of {definition} against {model}, limit {LIMIT_PS:g} ps")
+    for mode, model in models.items():
+        check.say(f"{mode}: flat timing of {definition} against {model}, limit {LIMIT_PS:g} ps")
 
     # One flat session and one model session for each corner and mode
     jobs = []
     for corner in options.corners:
         libraries = tcl_list(liberty_files(corner))
-        model_file = need_file(model.format(corner=corner), "timing model").resolve()
-        cell, pins = model_ports(model_file)
-        if cell != DESIGN:
-            check.miss(f"{corner}: the model's cell is {cell}, not {DESIGN}")
-        wrapper = folder / f"wrapper_{corner}.v"
-        write_wrapper(wrapper, cell, pins)
         for mode, groups in GROUPS.items():
+            model_file = need_file(models[mode].format(corner=corner), f"{mode} timing model").resolve()
+            cell, pins = model_ports(model_file)
+            if cell != DESIGN:
+                check.miss(f"{corner} {mode}: the model's cell is {cell}, not {DESIGN}")
+            wrapper = folder / f"wrapper_{corner}_{mode}.v"
+            write_wrapper(wrapper, cell, pins)
             common = {"CHECK_LIBS": libraries, "CHECK_SDC": str(constraints[mode]), "CHECK_GROUPS": group_text(groups)}
             jobs.append((corner, mode, "flat", common | {
                 "CHECK_LEFS": tcl_list(lef_files()), "CHECK_DEF": str(definition),
@@ -218,10 +231,11 @@ def main(check):
                                f"(flat {flat_value:.2f}, model {model_value:.2f}), over {LIMIT_PS:g} ps")
 
         # Every port of the block is in a group or held constant
-        _, pins = model_ports(model.format(corner=corner))
-        left = sorted(set(pins) - ports - UNTIMED)
-        if left:
-            check.miss(f"{corner}: {len(left)} ports are in no group, {' '.join(left[:5])}")
+        for mode, model in models.items():
+            _, pins = model_ports(model.format(corner=corner))
+            left = sorted(set(pins) - ports - UNTIMED)
+            if left:
+                check.miss(f"{corner} {mode}: {len(left)} ports of the model are in no group, {' '.join(left[:5])}")
 
 
 if __name__ == "__main__":

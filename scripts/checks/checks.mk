@@ -94,6 +94,10 @@ check-cases:
 		$(CHECKS_DIR_CASES)/timing_model_late_clock_SS.lib
 	$(call expect_fail,timing_model_late_clock,$(CHECKS_PYTHON) $(CHECKS)/check_timing_model.py $(FINAL_DEF) \
 		--model $(abspath $(CHECKS_DIR_CASES))/timing_model_late_clock_{corner}.lib --corners SS)
+	@$(CHECKS_PYTHON) $(CHECKS_CASES)/timing_model_late_clock.py $(CHECKS_STAGES)/views/quilotoa_rtx_shift_SS.lib \
+		$(CHECKS_DIR_CASES)/timing_model_late_clock_shift_SS.lib
+	$(call expect_fail,timing_model_late_clock_shift,$(CHECKS_PYTHON) $(CHECKS)/check_timing_model.py $(FINAL_DEF) \
+		--shift-model $(abspath $(CHECKS_DIR_CASES))/timing_model_late_clock_shift_{corner}.lib --corners SS)
 	$(call expect_fail,pins_moved,$(CHECKS_PYTHON) $(CHECKS)/check_pin_plan.py $(CHECKS_CASES)/pins_moved.def)
 	$(call expect_fail,chains_far,$(CHECKS_PYTHON) $(CHECKS)/check_pin_plan.py $(CHECKS_CASES)/chains_far.def \
 		--chains $(CHECKS_CASES)/chains_far.txt)

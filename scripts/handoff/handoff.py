@@ -23,6 +23,7 @@ CONTENTS = [
     ("lef", "{views}/{design}.lef", "view", True),
     *[("spef", f"{{views}}/{{design}}_{corner}.spef", "view", True) for corner in CORNERS],
     *[("lib", f"{{views}}/{{design}}_{corner}.lib", "view", True) for corner in CORNERS],
+    *[("lib", f"{{views}}/{{design}}_shift_{corner}.lib", "view", True) for corner in CORNERS],
     *[("sdc", f"{{views}}/{{design}}_{mode}.sdc", "view", True) for mode in MODES],
     ("signoff", "{signoff}/report.json", "result", True),
     ("ir/virus", "{signoff}/ir/VDD.voltage.csv", "result", True),

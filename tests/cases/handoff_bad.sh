@@ -1,5 +1,5 @@
 #!/bin/sh
-# Hand-off bad cases: a stale view and a missing view
+# Hand-off bad cases: a stale view and two missing views
 #
 # Each case links the real database into a folder of its own and changes one
 # view, and the package must then be refused.
@@ -54,5 +54,11 @@ echo "handoff-cases: missing_view"
 make_case missing_view
 rm "$work/missing_view/views/quilotoa_rtx_shift.sdc"
 expect_refusal missing_view "quilotoa_rtx_shift.sdc is missing"
+
+# Missing: the shift-mode timing model of one corner was never written
+echo "handoff-cases: missing_model"
+make_case missing_model
+rm "$work/missing_model/views/quilotoa_rtx_shift_FF.lib"
+expect_refusal missing_model "quilotoa_rtx_shift_FF.lib is missing"
 
 exit $failed
