@@ -151,3 +151,50 @@ Each run's record stands beside this table.
      - 0
      - 0
      - 18,775
+   * - ``hold_trial_1``
+     - GDS with the chains ordered by leaf (leaves by mean place along the
+       stitched chain), the new margins and delay cells; sign-off slack,
+       electrical and corners only: 1,374 hold buffers, but 8% more wire
+     - +43.1
+     - 0
+     - +9.1 (FF)
+     - 0
+     -
+     -
+   * - ``hold_trial_2``
+     - as ``hold_trial_1`` with each leaf placed by side and height and taken
+       nearest first: 1,594 hold buffers, 1.7% more wire than release 1.1
+     - +48.3
+     - 0
+     - +10.1 (FF)
+     - 0
+     -
+     -
+   * - ``signoff_hold``
+     - GDS and views at commit f6eb9a0 (chains by leaf, new hold margins,
+       delay cells, ``scan_en`` timed in shift), whole sign-off with
+       ``--record``
+     - +48.3
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 18,519
+   * - ``signoff_clean_1_2``
+     - ``make signoff`` from a clean checkout of release 1.2: synthesis to
+       GDS, whole sign-off, sustained power and ir, and the project's checks
+     - +48.3
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 18,519
+   * - ``release_1_2``
+     - whole sign-off with ``--release`` from a second clean checkout of
+       release 1.2
+     - +48.3
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 18,519
