@@ -1,7 +1,7 @@
 Quilotoa-RTX integration
 ========================
 
-Quilotoa-RTX (``quilotoa_rtx``) is a flat ASAP7 block of 73,501 placed cells
+Quilotoa-RTX (``quilotoa_rtx``) is a flat ASAP7 block of 70,129 placed cells
 with four lanes and eight SRAMs. It runs on the 850 MHz core clock ``clk``
 and on the 100 MHz register-ring clock ``ring_clk``, and it carries 16 scan
 chains. It takes NACK records and trim notices on its west edge and sends
@@ -10,35 +10,31 @@ registers over the ring on its south edge. The ports and the record formats
 are given in the Quilotoa-RTX interface, and this guide adds what you need to
 place, feed, clock and test the block in the NIC top level.
 
-You receive release 1.1. It was built by ``make signoff`` from a clean
-checkout of commit ae94bf8 (run ``signoff_clean_1_1``, SIGNOFF PASS and every
+You receive release 1.2. It was built by ``make signoff`` from a clean
+checkout of commit f6eb9a0 (run ``signoff_clean_1_2``, SIGNOFF PASS and every
 project check passed) and signed off with ``--release`` from a second clean
-checkout of the same commit (run ``release_1_1``, SIGNOFF PASS). Both builds
-gave the routed database (``6_final.def``, sha256 8f126327dfb1) that ``make
-gds views`` built from commit d207b2c and that the recorded run
-``signoff_pins`` judged, the same file in all three. The figures below were
-measured on that database in run ``signoff_pins`` and its ``make checks``,
-and those that the release runs repeat came out the same, unless they name
-another run. Figures that rest
-on the SRAMs' typical-only views are estimates and are marked so.
+checkout of the same commit (run ``release_1_2``, SIGNOFF PASS). A third
+clean checkout of that commit built the layout for the recorded run
+``signoff_hold``. All three gave the same routed database (``6_final.def``,
+sha256 b0f98275e089). The figures below were
+measured on that database in run ``signoff_clean_1_2`` and its ``make
+checks``, unless they name another run. Figures that rest on the SRAMs'
+typical-only views are estimates and are marked so.
 
-Release 1.1 has the RTL, outline, constraints and port budgets of release
-1.0 and differs from it as follows:
+Release 1.2 has the RTL, outline, pin plan, port budgets and functional
+constraints of release 1.1 and differs from it as follows:
 
-- A fixed pin plan places every signal pin, with each bus in bit order (see
-  Pins).
-- Each scan chain is stitched in a band from west to east, with both of its
-  ends at the south edge (see Scan and test).
-- Sign-off measures the sustained workload with its own power and ir checks,
-  beside the virus (see Power and IR drop).
-- The bench raises both resets at time 0 and lowers them a quarter of a
-  ``clk`` period later, so that the reset synchronizers see a falling edge in
-  simulation. The bench runs of ``signoff_pins`` were those of commit
-  d207b2c, which still lowered the resets at time 0. The reset figures below
-  are counted from the rise of the reset pin, which the change does not move.
+- Each scan chain is ordered by clock-tree leaf once the tree is built, with
+  its flops, head and tail unchanged (see Scan and test). The hold repair
+  works to margins derived from the measured gap to sign-off and may use the
+  kit's delay cells. The block now holds 1,594 hold buffers instead of 5,433.
+- The shift mode times ``scan_en`` within the scan ports' budget, and the
+  package holds a timing model of the shift mode for each corner (see Scan
+  and test, and Views).
 
-Release 1.0 (commit 2a4ab5f, runs ``signoff_clean`` and ``release_1_0``) can
-still be rebuilt from its commit.
+Releases 1.0 (commit 2a4ab5f) and 1.1 (commit ae94bf8) can still be rebuilt
+from their commits. The pins, the bumps and the grid of release 1.1 are
+unchanged.
 
 Outline
 -------
@@ -230,44 +226,44 @@ figures below are measured from the clock pin, without the analysis derates.
      - FF
      - Source
    * - Insertion delay, latest sink
-     - 238.5 ps
-     - 178.4 ps
-     - 145.2 ps
+     - 238.3 ps
+     - 177.9 ps
+     - 144.8 ps
      - ``check-clock``
    * - Earliest sink
-     - 213.7 ps
-     - 157.9 ps
-     - 126.4 ps
+     - 214.0 ps
+     - 158.2 ps
+     - 126.5 ps
      - ``check-clock``
    * - Skew over 11,255 register and SRAM clock pins
-     - 24.8 ps
-     - 20.5 ps
-     - 18.8 ps
+     - 24.3 ps
+     - 19.7 ps
+     - 18.3 ps
      - ``check-clock``
    * - Mean arrival, all sinks
-     - 224.1 ps
-     - 165.9 ps
-     - 133.8 ps
+     - 224.7 ps
+     - 166.3 ps
+     - 134.1 ps
      - ``check-clock``
    * - Mean arrival, 414 port registers
-     - 221.5 ps
-     - 164.1 ps
-     - 132.5 ps
+     - 222.2 ps
+     - 164.6 ps
+     - 132.9 ps
      - ``make port-clock``, below
    * - Farthest port register from the mean of all sinks
-     - 9.9 ps
-     - 6.6 ps
+     - 10.3 ps
+     - 6.9 ps
      - 4.9 ps
      - ``check-clock``
 
 The limits are 350 ps of insertion delay and 80 ps of skew at each corner, and
 59 ps (5% of the period) between a port register and the mean. The
 ``check-clock`` figures come from ``make checks`` on the release database,
-run after ``signoff_pins`` in the same build. The sign-off report of
-``signoff_pins`` gives a mean clock arrival of 215.4 ps at SS, 160.2 ps at TT
-and 129.8 ps at FF, and port registers at most 8.0 ps from it. The sign-off
+run after ``signoff_clean_1_2`` in the same build. The sign-off report of
+``signoff_clean_1_2`` gives a mean clock arrival of 216.6 ps at SS, 161.1 ps at TT
+and 130.5 ps at FF, and port registers in ``func`` at most 8.8 ps from it. The sign-off
 extracts the routed database again with different settings and counts a
-different set of port registers (444), so its means lie up to 8.7 ps below
+different set of port registers (444), so its means lie up to 8.1 ps below
 the check's. The check's figures are taken on the SPEF that you receive, and
 are the ones your timing at the top will reproduce.
 
@@ -285,29 +281,29 @@ are:
      - FF, mean (range)
    * - NACK records
      - 197
-     - 220.8 (217.8 to 230.6) ps
-     - 163.2 (160.5 to 169.4) ps
-     - 131.7 (129.0 to 137.0) ps
+     - 221.6 (218.9 to 232.1) ps
+     - 163.8 (161.4 to 170.5) ps
+     - 132.2 (129.8 to 137.0) ps
    * - Trim notices
      - 101
-     - 222.4 (221.2 to 230.6) ps
-     - 164.2 (163.0 to 169.4) ps
-     - 132.3 (131.0 to 135.5) ps
+     - 223.3 (221.5 to 232.0) ps
+     - 165.0 (163.4 to 170.4) ps
+     - 132.9 (131.6 to 136.3) ps
    * - Bursts
      - 66
-     - 222.9 (219.8 to 225.9) ps
-     - 167.1 (164.8 to 169.2) ps
-     - 136.1 (134.3 to 137.6) ps
+     - 222.8 (219.5 to 226.1) ps
+     - 167.0 (164.5 to 169.6) ps
+     - 136.0 (133.9 to 137.9) ps
    * - Window updates
      - 50
-     - 221.0 (214.1 to 229.3) ps
-     - 163.6 (159.4 to 169.3) ps
-     - 131.8 (129.3 to 136.0) ps
+     - 221.3 (214.2 to 229.6) ps
+     - 163.8 (159.4 to 169.5) ps
+     - 132.0 (129.3 to 136.2) ps
    * - Register ring (``ring_clk``)
      - 101
-     - 143.5 (141.0 to 144.2) ps
-     - 103.3 (101.8 to 104.1) ps
-     - 80.4 (78.8 to 81.4) ps
+     - 144.3 (141.9 to 144.8) ps
+     - 103.8 (102.4 to 104.4) ps
+     - 80.8 (79.4 to 81.6) ps
 
 The four core interfaces hold the 414 port registers of ``check-clock``
 between them, and no register serves two interfaces.
@@ -324,14 +320,14 @@ ports reach (``get_fanout -endpoints_only -only_cells``) and those that
 drive the output ports (``get_fanin -startpoints_only -only_cells``), leaves
 out clock gates, and averages ``arrival_max_rise`` over their clock pins.
 The table comes from ``make port-clock`` with ``PORT_STAGES`` set to the
-build folder of ``signoff_pins``. At each
+build folder of ``signoff_hold``, whose final DEF is the release database. At each
 corner the mean of the 414 port registers agrees within 0.1 ps with the
 arrivals that ``check-clock`` prints for the same registers from the DEF.
 
-The ring clock's tree is small: 427 sinks, 144.5 ps of insertion delay at SS
-(105.0 ps at TT, 82.9 ps at FF) and 3.4 ps of skew at SS (3.2 ps at TT,
-4.1 ps at FF), from ``check-clock``. Its mean arrival is 142.8 ps at SS,
-103.1 ps at TT and 81.0 ps at FF.
+The ring clock's tree is small: 427 sinks, 145.5 ps of insertion delay at SS
+(105.7 ps at TT, 83.3 ps at FF) and 3.5 ps of skew at SS (3.3 ps at TT,
+3.9 ps at FF), from ``check-clock``. Its mean arrival is 143.8 ps at SS,
+103.8 ps at TT and 81.5 ps at FF.
 
 The timing models carry the insertion delay of both clocks as clock tree path
 tables, indexed by the slew at the clock pin, so your timing at the top sees
@@ -455,9 +451,13 @@ global placement. Each takes an equal share of its clock's flops as a band
 from west to east, so that chain 0 lies furthest west of the ``clk`` chains,
 climbs the west half of its band in rows 2.16 um apart and comes down the
 east half. Both ends of a chain therefore lie near the south edge, below its
-scan pair. The lengths and inversions below were traced in the final netlist
-of run ``signoff_pins`` by ``make check-scan-shift``, which then shifted a pattern
-through each chain in simulation without a wrong bit.
+scan pair. After the clock tree is built, each chain is ordered again so that
+it takes the flops of one clock-tree leaf in a row, with its flops, head and
+tail unchanged. The lengths and inversions below were traced in the final
+netlist of run ``signoff_clean_1_2`` by ``make check-scan-shift``, which then
+shifted a pattern through each chain in simulation without a wrong bit. No link
+passes through an inverter, so each chain inverts once for each flop, and
+each chain keeps the polarity that it had in release 1.1.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -475,72 +475,72 @@ through each chain in simulation without a wrong bit.
    * - 1
      - ``clk``
      - 750
-     - 752
+     - 750
      - true
    * - 2
      - ``clk``
      - 749
-     - 753
+     - 749
      - inverted
    * - 3
      - ``clk``
      - 750
-     - 766
+     - 750
      - true
    * - 4
      - ``clk``
      - 749
-     - 751
+     - 749
      - inverted
    * - 5
      - ``clk``
      - 750
-     - 762
+     - 750
      - true
    * - 6
      - ``clk``
      - 749
-     - 767
+     - 749
      - inverted
    * - 7
      - ``clk``
      - 750
-     - 776
+     - 750
      - true
    * - 8
      - ``clk``
      - 749
-     - 755
+     - 749
      - inverted
    * - 9
      - ``clk``
      - 750
-     - 776
+     - 750
      - true
    * - 10
      - ``clk``
      - 749
-     - 755
+     - 749
      - inverted
    * - 11
      - ``clk``
      - 750
-     - 766
+     - 750
      - true
    * - 12
      - ``clk``
      - 749
-     - 757
+     - 749
      - inverted
    * - 13
      - ``clk``
      - 750
-     - 752
+     - 750
      - true
    * - 14
      - ``clk``
      - 750
-     - 758
+     - 750
      - true
    * - 15
      - ``ring_clk``
@@ -552,23 +552,64 @@ ASAP7's scan flop has only an inverted output, so each stage inverts. A
 chain delivers its input inverted when it holds an odd number of inversions,
 and your pattern tools must account for it.
 
-To shift, you hold ``scan_en`` and ``test_mode`` high and run both clocks at
-100 MHz. ``scan_en`` selects the scan input of all flops and opens all clock
-gates through their test enable. ``test_mode`` holds both synchronized resets
-inactive, so the reset pins reach only the synchronizers' flops. Both clocks
-stay asynchronous, and each chain sees a single clock. Each scan port is timed
-against the clock of its chain with 4.0 ns outside the block at 10 ns.
-``scan_en`` and ``test_mode`` are constants in both modes, so no path from
-them is signed off. The layout built the ``scan_en`` buffer tree for a capture
-edge at the core period.
+You hold ``test_mode`` high for the whole test, so that both synchronized
+resets stay inactive and the reset pins reach only the synchronizers' flops.
+To shift, you raise ``scan_en`` and pulse both clocks together at 100 MHz from
+one tester clock. ``scan_en`` selects the scan input of every flop and opens
+every clock gate through its test enable. To capture, you lower ``scan_en``
+after the last shift edge, pulse exactly one of the two clocks once while the
+other stays low, and raise ``scan_en`` again before the next shift edge. Each
+pattern therefore captures either the ``clk`` chains or the ``ring_clk``
+chain, and paths between the two domains are tested only from the last shift
+edge. The Quilotoa-RTX specification gives the reasons (Scan, Test clocking).
+
+Each scan port is timed against the clock of its chain with 4.0 ns outside
+the block at 10 ns. ``scan_en`` gets the same 4.0 ns, counted from ``clk`` at
+its mean register arrival, with a minimum of 0, so your tester or top-level
+test logic must change it within 4.0 ns of a shift or capture edge and never
+ahead of it. It is timed in ``shift`` to all 11,980 of its loads, the scan
+enables of 11,666 scan flops and the test enables of 314 clock gates, and
+reaches the 428 loads on ``ring_clk`` as an ordinary path at 10 ns, because
+both clocks come from the same tester edge. ``test_mode`` is a constant in
+both modes. The layout built the ``scan_en`` tree for a capture edge at the
+core period, with 290 buffers and 373 inverters in 11 levels and at most 64
+loads a net.
+
+.. list-table:: ``scan_en`` in ``shift`` on the release database
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - SS
+     - FF
+   * - Worst setup slack at an SE pin (sign-off)
+     - +5,453 ps
+     - +5,663 ps
+   * - Worst hold slack at an SE pin (sign-off)
+     - +37.7 ps
+     - +26.2 ps
+   * - Delay from the port to the SE pins, earliest to latest
+     - 67 to 353 ps
+     - 41 to 221 ps
+   * - Latest arrival at an SE pin from the clock edge
+     - 4,589 ps
+     - 4,361 ps
+
+The slack comes from run ``signoff_clean_1_2``, where every timing item
+passed in both modes at SS, TT and FF. The delays and arrivals through the
+tree come from ``make scan-enable-report`` on the same database, which reads
+the flow's own SPEF. The worst capture path inside a clock has +8.87 ns of
+setup slack at SS (the same report), and the worst hold slack in ``shift`` is
++10.1 ps at FF, on the same scan link of the ring chain as in ``func``
+(sign-off).
 
 Views
 -----
 
 You receive the views in ``build/quilotoa_rtx/handoff/``, which ``make
 handoff`` fills from the final database, with a manifest of their SHA-256
-sums. All come from the release 1.1 database that run ``signoff_pins``
-judged.
+sums. All come from the release database that runs ``signoff_hold``,
+``signoff_clean_1_2`` and ``release_1_2`` judged.
 
 .. list-table::
    :header-rows: 1
@@ -589,6 +630,10 @@ judged.
        every input arc. Loading several corners in one session gave the fast
        model the slow clock-to-output, so each corner is written in a
        separate session.
+   * - ``views/quilotoa_rtx_shift_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing model of the ``shift`` mode, written in the same way from the
+       shift constraints without their ``set_driving_cell`` lines, for
+       timing the scan chains and ``scan_en`` through the block
    * - ``views/quilotoa_rtx.v``
      - Final netlist, with the scan chains stitched and the clock trees
        built
@@ -604,20 +649,22 @@ judged.
        clocks propagated, so that the port delays refer to a register pin at
        the mean clock arrival
 
-The timing models hold the functional mode only. To time the shift mode at
-the top, use the netlist and SPEF with the shift constraints.
-
-Each model's port arcs (setup and hold at the inputs, clock to output at the
-outputs) agree with flat timing of the routed database at the same corner
-within 0.9 ps for each of the nine port groups at SS, TT and FF, the resets
-and scan ports included (``check-timing-model`` on the release database,
-limit 5 ps). The largest difference is +0.90 ps, on ``ring_out_data[2]`` at
-FF. The models are written without the analysis derates, so apply
-your own derates to them. A reset input's arc is a recovery check against the
-model's clock pin, because a Liberty arc can't ignore clock latency as the
-block's maximum delay on the reset pins does. On the release database
-sign-off found +38.9 ps of setup slack in ``func`` at SS and +13.0 ps of hold
-slack at FF (run ``signoff_pins``).
+You time the functional mode with the functional models and the shift mode
+with the shift models. Each model's port arcs (setup and hold at the inputs,
+clock to output at the outputs) agree with flat timing of the routed database
+at the same corner within 0.93 ps for each of the nine port groups of the
+functional models at SS, TT and FF, the resets and scan ports included
+(``check-timing-model`` on the release database in run
+``signoff_clean_1_2``, limit 5 ps). The largest difference is +0.93 ps, on
+``scan_out[15]`` at SS. The shift models agree with flat timing in ``shift``
+within 0.93 ps for the scan ports and ``scan_en`` at SS, TT and FF, the
+largest difference being +0.93 ps on ``scan_out[15]`` at SS and at most
+0.21 ps on ``scan_en`` (the same run). The models are written without the analysis
+derates, so apply your own derates to them. A reset input's arc is a recovery
+check against the model's clock pin, because a Liberty arc can't ignore clock
+latency as the block's maximum delay on the reset pins does. On the release
+database sign-off found +48.3 ps of setup slack in ``func`` at SS and +10.1 ps
+of hold slack at FF (run ``signoff_clean_1_2``).
 
 Both modes share the structure below and differ in their periods and case
 analysis.
@@ -644,7 +691,7 @@ analysis.
      - The same
    * - Case analysis
      - ``scan_en`` 0, ``test_mode`` 0
-     - ``scan_en`` 1, ``test_mode`` 1
+     - ``test_mode`` 1, ``scan_en`` timed as an input
    * - Drivers and loads
      - ``BUFx2_ASAP7_75t_R`` on all inputs, 5 fF on all outputs
      - The same
@@ -692,6 +739,10 @@ pin at the mean clock arrival. The minimum is 0 for all ports.
      - ``ring_clk``
      - 4.0 ns
      - 4.0 ns
+   * - ``scan_en`` in
+     - ``clk``
+     - held at 0
+     - 4.0 ns
 
 The inside of each budget is the period less the outside delay and the setup
 uncertainty, so a burst gets 1.176 - 0.470 - 0.035 = 0.67 ns inside the block.
@@ -700,11 +751,12 @@ load enable of its stream's output register. The Quilotoa-RTX specification
 gives the split of each interface (Timing).
 
 Every interface keeps its budget on the release database. The worst output
-path in ``func`` at SS has +308.4 ps of slack (``window_data[12]``, run
-``signoff_pins``), and the worst hold path to an output has +54.0 ps at FF
-(``ring_out_valid``). The worst setup and hold slack of each interface, from
-``make port-report``, are given in the record Fixed pin plan against release
-1.0 (Port paths).
+path in ``func`` at SS has +305.9 ps of slack (``window_data[41]``, run
+``signoff_clean_1_2``), and the worst hold path to an output has +53.0 ps at
+FF (``ring_out_valid``). The worst setup and hold slack of each interface on
+the release 1.1 database, from ``make port-report``, are given in the record
+Fixed pin plan against release 1.0 (Port paths). They were not measured again
+on this release.
 
 The constraints hold these exceptions, each in both modes:
 
@@ -719,7 +771,10 @@ The constraints hold these exceptions, each in both modes:
      - Maximum delay of 1.176 ns without clock latency, no hold check
      - Every crossing is a bit synchronizer or held data that a synchronized
        toggle qualifies. The bound makes held data settle before the toggle
-       that follows it, and hold has no meaning between unrelated edges.
+       that follows it, and hold has no meaning between unrelated edges. In
+       ``shift`` the ``clk`` to ``ring_clk`` bound runs from the ``clk``
+       registers to the ``ring_clk`` registers, so that ``scan_en`` reaches
+       the ring chain as an ordinary path.
    * - From ``rst_n`` and ``ring_rst_n``
      - Maximum delay of 1.176 ns without clock latency, no hold check
      - Both pins are asynchronous and reach only the asynchronous clears of
@@ -741,10 +796,9 @@ have filled to the end of the offered traffic (4,116 ns for the virus and
 virus, and ``make ir-signoff-sustained`` runs the same two checks on the
 sustained workload with the same SRAM power and feed points.
 
-The figures below come from the release run ``signoff_clean_1_1``: the virus
+The figures below come from the release run ``signoff_clean_1_2``: the virus
 from its whole sign-off run, and the sustained workload from its ``make
-ir-signoff-sustained`` run on the same database. They equal those of runs
-``signoff_pins`` and ``ir_sustained_signoff`` on the same DEF.
+ir-signoff-sustained`` run on the same database.
 
 .. list-table::
    :header-rows: 1
@@ -754,40 +808,39 @@ ir-signoff-sustained`` run on the same database. They equal those of runs
      - Virus
      - Sustained
    * - Power, SRAMs included
-     - 59.1 mW
+     - 58.8 mW
      - 51.9 mW
    * - SRAMs (estimate: stated access power and Liberty power)
      - 38.7 mW
      - 38.6 mW
    * - Standard cells
-     - 20.3 mW (clock 4.3, registers 7.7, logic 8.3)
+     - 20.1 mW (clock 4.3, registers 7.8, logic 8.0)
      - 13.2 mW (clock 4.1, registers 5.5, logic 3.6)
    * - Static drop, VDD
      - 1.13% (7.88 mV)
-     - 1.05% (7.36 mV)
+     - 1.05% (7.37 mV)
    * - Static drop, VSS
-     - 1.03% (7.24 mV)
-     - 0.97% (6.76 mV)
+     - 0.99% (6.95 mV)
+     - 0.95% (6.63 mV)
 
 The project check ``check-power-ratio`` gives the standard-cell power of
-both workloads from RTL activity: 25.44 mW for the virus and 16.76 mW for the
-sustained workload, a ratio of 1.517 (at least 1.25), in the ``make checks``
-of run ``signoff_clean_1_1``. It counts activity differently from the
+both workloads from RTL activity: 25.14 mW for the virus and 16.61 mW for the
+sustained workload, a ratio of 1.513 (at least 1.25), in the ``make checks``
+of run ``signoff_clean_1_2``. It counts activity differently from the
 sign-off power check, so its figures differ from the table's.
 
 The limit is a static drop of 3% per rail at 1.2 times the virus power, which
 is 2.5% at the virus power. At 1.2 times the release virus power the block's
-own drop, from the bump pads to the cells, is 9.46 mV (1.35%) on VDD and 8.69
-mV (1.24%) on VSS, 45% and 41% of the limit. That leaves 11.54 mV on VDD and
-12.31 mV on VSS for the package and the grid above the bumps. Budget your own
+own drop, from the bump pads to the cells, is 9.46 mV (1.35%) on VDD and 8.34
+mV (1.19%) on VSS, 45% and 40% of the limit. That leaves 11.54 mV on VDD and
+12.66 mV on VSS for the package and the grid above the bumps. Budget your own
 drop against these figures, because the drops of the levels add.
 
-The worst VDD drop of every run lies at the clock buffer of lane 1's list
-SRAM (85.0, 166.1 um), under the north edge, where the strip above the top
-bump row (y = 125 um) is fed from below only. On VSS every run of the
-release database has its worst point at a clock buffer 2.6 um right of lane
-3's state SRAM (187.1, 69.7 um), for both workloads. The sustained drop is lower than the virus drop, and per
-milliwatt the two differ by about 7%. Note that sign-off counts every SRAM at
+The worst drop of both rails and both workloads lies at the clock buffer of
+lane 1's list SRAM (85.0, 166.1 um), under the north edge, where the strip
+above the top bump row (y = 125 um) is fed from below only. The sustained
+drop is lower than the virus drop, and per milliwatt the two differ by about
+6%. Note that sign-off counts every SRAM at
 its full access power, although the sustained workload enables them on 75%
 of the cycles (87.5% in lane 3), so the sustained SRAM power is counted high
 by up to about 4.2 mW.
@@ -796,13 +849,13 @@ by up to about 4.2 mW.
    :width: 400
    :alt: Static drop of the virus workload
 
-   Static drop of the virus workload (run ``signoff_clean_1_1``).
+   Static drop of the virus workload (run ``signoff_clean_1_2``).
 
 .. figure:: ir_sustained.png
    :width: 400
    :alt: Static drop of the sustained workload
 
-   Static drop of the sustained workload (run ``signoff_clean_1_1``).
+   Static drop of the sustained workload (run ``signoff_clean_1_2``).
 
 Estimates and gaps
 ------------------
@@ -816,7 +869,7 @@ The following figures rest on estimates:
 - The SRAM power counts a stated access power of 3.0 mW for each list SRAM
   and 1.8 mW for each state SRAM at full access rate, 19.2 mW for the eight.
   The power that the SRAMs' Liberty gives comes on top of it, which is why
-  the virus figure reaches 38.7 mW in run ``signoff_pins``, so the SRAM power and the drop near the
+  the virus figure reaches 38.7 mW in run ``signoff_clean_1_2``, so the SRAM power and the drop near the
   SRAMs are likely counted high.
 - Activity comes from simulation without cell delays, so glitch power is left
   out.
@@ -829,8 +882,9 @@ The following were not checked:
 - The kit has one set of extraction rules, so all corners use the same
   parasitics, and the SS and FF timing carries no RC corner.
 - The SRAMs have no layout, so the GDS and its DRC stop at their LEF pins.
-- ``scan_en`` and ``test_mode`` are constants in both modes, so no path from
-  them, and no capture at the core period, is signed off.
+- ``test_mode`` is a constant in both modes, so no path from it is signed
+  off. Capture is signed off at 10 ns only, so no capture at the core period
+  (at speed) is signed off.
 - The SPEF that you receive is the layout flow's extraction. The sign-off
   extracted the routed database again with different settings, and its slack
   and clock figures rest on that second extraction.
