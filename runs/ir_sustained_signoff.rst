@@ -17,7 +17,8 @@ for each workload that holds only the ``[power]`` run and window. The locked
 limits, the feed points and the SRAM power (``macro_mw``) are included
 unchanged and are the same for both, so the whole run still signs off the
 virus. Both runs were started side by side at commit f486982, in their own
-output folders, with the make target that commit 9a11a39 holds::
+output folders, with the make target that commit 9a11a39 holds. Neither
+commit is on main: the make target reached it as commit d666596::
 
    make ir-signoff-sustained SIGNOFF_THREADS=3
    make ir-signoff-virus SIGNOFF_THREADS=3
