@@ -537,6 +537,162 @@ its own chain. The integration notes give the plan as a table.
 
 Signals route on M1 to M7. M8 and M9 carry the supply grid alone.
 
+Spare cells
+-----------
+
+Spare cells are placed with the base layout so that a later fix can be made
+by a metal change alone. They are added after global placement, in clusters
+on a regular grid over the standard-cell area, and detailed placement
+legalizes them. Every standard cell must have a whole cluster within 20 um,
+measured from the cell's centre to the centre of the farthest spare of that
+cluster.
+
+Grid point (col, row) lies at the core's lower-left corner plus an origin of
+(9, 9) um plus col and row times the pitch. A point is skipped when the
+cluster box (2.16 x 1.08 um) around it would reach into a macro keep-out
+(the SRAM plus its 2 um halo). In open rows the cell farthest from a square
+grid of pitch p sits at the centre of a grid square, p/√2 from the nearest
+point. A cluster's farthest spare lies up to about 2 um from its point once
+it is legalized, so the rule allows p = √2 (20 - 2) = 25.4 um. The skipped
+points along the SRAM columns leave the cells beside them farther out, so the
+pitch is tightened to 21 um. At 21 um every standard cell is within 16.4 um
+of a kept point. In the placed database the worst cell is 18.0 um from the
+farthest spare of its nearest whole cluster.
+
+Each cluster is named ``spare_<col>_<row>`` with two-digit indices, and its
+cells ``spare_<col>_<row>_<kind>_<n>`` (for example ``spare_03_05_nand2_1``).
+The layout stage writes every cluster's name and grid point in micrometres to
+``spares.txt`` in the results folder, with the pitch, origin and skipped
+points in its header.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 10 22 22
+
+   * - Kind
+     - Cell
+     - Per cluster
+     - Area (um2)
+     - Leakage, inputs low (pW)
+   * - inv
+     - ``INVx1_ASAP7_75t_L``
+     - 3
+     - 0.0437
+     - 520
+   * - nand2
+     - ``NAND2x1_ASAP7_75t_L``
+     - 3
+     - 0.0875
+     - 378
+   * - nor2
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - 0.0875
+     - 1,042
+   * - aoi21
+     - ``AOI21x1_ASAP7_75t_L``
+     - 1
+     - 0.1166
+     - 1,073
+   * - oai21
+     - ``OAI21x1_ASAP7_75t_L``
+     - 1
+     - 0.1166
+     - 551
+   * - xor2
+     - ``XOR2x2_ASAP7_75t_L``
+     - 1
+     - 0.1604
+     - 2,161
+   * - ao22
+     - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - 0.1312
+     - 738
+   * - buf
+     - ``BUFx2_ASAP7_75t_L``
+     - 2
+     - 0.0729
+     - 1,319
+   * - delay
+     - ``HB1xp67_ASAP7_75t_R``
+     - 2
+     - 0.0583
+     - 50
+   * - flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - 0.3645
+     - 290
+   * - tie
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - 0.0437
+     - 2
+
+The mix covers what a small fix needs and what the netlist uses most:
+inverters, NAND2, NOR2, AOI21, OAI21, an XOR, an AO22 for a two-input select,
+buffers, delay cells and one scan flop. The delay cells are there because a
+metal change cannot add a hold buffer otherwise. The thin ``xp33`` and ``xp5``
+sizes are left out, as everywhere in the flow, except the delay cell that
+hold repair also uses. The logic cells are LVT, like most of the synthesized
+logic, so a spare patched into a path is as fast as the cells around it. The
+delay cells are RVT, as in hold repair, because they give more delay for a
+tenth of the LVT leakage. The flop is the RVT scan flop that the layout uses
+for nearly all registers, and the tie cell is RVT because it has no timing
+role.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Grid pitch and origin
+     - 21 um, (9, 9) um from the core's lower-left corner
+   * - Grid points
+     - 80, of which 24 lie in keep-outs
+   * - Clusters
+     - 56 of 18 cells, 1,008 cells
+   * - Area
+     - 1.764 um2 a cluster, 98.8 um2 in all
+   * - Share of the standard-cell area
+     - 0.96% of 10,272 um2 in the final database
+   * - Leakage at TT, inputs low
+     - 12.3 nW a cluster, 0.69 uW in all
+   * - Farthest cell from a whole cluster
+     - 18.0 um, limit 20 um
+
+The leakage is read from the kit's TT NLDM Liberty of each cell's group and
+flavour (``asap7sc7p5t_<group>_<flavour>_TT_nldm``, the SEQ files dated
+220123, INVBUF 220122, the others 211120), the corner that sign-off uses for
+power. These files give no ``cell_leakage_power``, so the figure is the
+state-dependent ``leakage_power`` for the state with every input low, summed
+over VDD and VSS, which is the state the spares are held in.
+
+Every input of a cluster, the flop's ``CLK``, ``D``, ``SE`` and ``SI``
+included, is tied to one ``TIELOx1`` through the net
+``spare_<col>_<row>_tie_low``, and every output is left open. A NAND, NOR,
+AOI or OAI with all inputs low has a defined output, so no spare floats. The
+gates, the tie cells and the tie nets are marked dont_touch, so repair never
+resizes or removes them. The flops are not, because the tree builder stops
+on a dont_touch flop.
+
+A spare flop takes no clock. Its tied ``CLK`` adds no sink to either tree and
+no load to a leaf, and it never toggles. When you use a spare flop, connect
+its ``CLK`` to the nearest leaf net of the clock it needs in the metal change.
+The flow's constraint check accepts the 56 unclocked register pins only when
+every one of them is a spare flop's ``CLK``.
+
+Spare flops sit on no scan chain. A chain through a flop with a tied clock
+would not shift, and one stitched in later would change the chain lengths
+that the pattern tools were given. The scan stitch and the floorplan and
+scan check skip every instance named ``spare_*``.
+
+The floorplan check recomputes the grid from the flow settings and the
+keep-outs. It fails when a kept grid point has no cluster or an incomplete
+one, when a cluster stands off the grid, or when a standard cell is farther
+than 20 um from a whole cluster.
+
 RTL freeze
 ----------
 

@@ -40,7 +40,17 @@ proc read_constraints {} {
 # An input without a delay passes when every path from it is bounded otherwise, as the resets are.
 proc check_constraints {} {
   tee -variable setup_log "check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks -clock_gating"
-  set count [regexp -all -line {^Warning:} $setup_log]
+  # Accept the spare flops as unclocked, because their clock pins are tied low.
+  set count 0
+  foreach warning [regexp -all -inline -line {^Warning:.*(?:\n  .*)*} $setup_log] {
+    set pins [lrange [split $warning \n] 1 end]
+    if {[string match "*unclocked register/latch pins*" $warning] && [llength $pins] > 0
+        && [llength [lsearch -all -not -regexp $pins "^  $::spare_prefix\\d+_\\d+_flop_\\d+/CLK\$"]] == 0} {
+      puts "Constraints: [llength $pins] spare flops with their clock tied low"
+      continue
+    }
+    incr count
+  }
   if {$count > 0} {
     error "check_setup found $count kinds of gaps in the constraints"
   }

@@ -51,7 +51,7 @@ $(FLOW_RESULTS)/2_2_pdn.odb $(FLOW_RESULTS)/power_sources.toml &: $(FLOW_RESULTS
 $(FLOW_RESULTS)/2_3_scan_swap.odb $(FLOW_RESULTS)/2_3_scan_swap.def &: $(FLOW_RESULTS)/2_2_pdn.odb $(call stamp,$(FLOW_COMMON) flow/scan_swap.tcl)
 	$(call run_stage,scan_swap,2_3_scan_swap)
 
-$(FLOW_RESULTS)/3_1_place.odb: $(FLOW_RESULTS)/2_3_scan_swap.odb $(call stamp,$(FLOW_COMMON) flow/place.tcl)
+$(FLOW_RESULTS)/3_1_place.odb: $(FLOW_RESULTS)/2_3_scan_swap.odb $(call stamp,$(FLOW_COMMON) flow/place.tcl flow/spares.tcl)
 	$(call run_stage,place,3_1_place)
 
 $(FLOW_RESULTS)/3_2_scan_stitch.odb $(FLOW_RESULTS)/scan_chains.txt &: $(FLOW_RESULTS)/3_1_place.odb $(call stamp,$(FLOW_COMMON) flow/scan_stitch.tcl)
@@ -100,7 +100,7 @@ floorplan-check-bad: $(PLACED) $(FLOW_RESULTS)/2_3_scan_swap.def
 	@echo "Floorplan check on the bad case $(FLOORPLAN_BAD)"
 	@CHECK_CASE=$(abspath $(FLOORPLAN_BAD)) $(CHECK_FLOORPLAN) > $(FLOW_LOGS)/floorplan_check_bad.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL)' $(FLOW_LOGS)/floorplan_check_bad.log; \
-	for name in column keep-outs 'pin sides' 'routing layers' 'scan chains'; do \
+	for name in column keep-outs 'pin sides' 'routing layers' 'scan chains' 'spare grid'; do \
 	  grep -q "^FAIL $$name" $(FLOW_LOGS)/floorplan_check_bad.log || { echo "Bad case: $$name did not fail"; exit 1; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "Bad case: the check passed it"; exit 1; fi; \

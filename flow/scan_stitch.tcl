@@ -80,8 +80,9 @@ proc centre {inst} {
 # Sort the scan flops by clock
 set domains {}
 set flop_clock {}
+# Spare flops have their clock tied and join no chain.
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] == "NULL"} {
+  if {[$inst findITerm SI] == "NULL" || [string match $spare_prefix* [$inst getName]]} {
     continue
   }
   set clock [clock_port [[$inst findITerm CLK] getNet]]

@@ -115,6 +115,30 @@ set scan_inverter INVx2_ASAP7_75t_R
 set place_density 0.62
 set place_seed 1
 
+# Spare cells
+# Grid point (col, row) stands at the core's lower-left corner plus the origin
+# plus col and row times the pitch. A point whose cluster box would reach into
+# a macro keep-out is skipped. The 21 um pitch is set by the cells beside the
+# SRAM columns, not by the open rows, which would allow 25 um.
+set spare_prefix spare_
+set spare_pitch 21.0
+set spare_origin {9.0 9.0}
+set spare_box {2.16 1.08}
+set spare_reach 20.0
+set spare_mix {
+  inv   INVx1_ASAP7_75t_L    3
+  nand2 NAND2x1_ASAP7_75t_L  3
+  nor2  NOR2x1_ASAP7_75t_L   2
+  aoi21 AOI21x1_ASAP7_75t_L  1
+  oai21 OAI21x1_ASAP7_75t_L  1
+  xor2  XOR2x2_ASAP7_75t_L   1
+  ao22  AO22x1_ASAP7_75t_L   1
+  buf   BUFx2_ASAP7_75t_L    2
+  delay HB1xp67_ASAP7_75t_R  2
+  flop  SDFHx1_ASAP7_75t_R   1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+
 # Resize and detailed placement
 set setup_goal_ps -60
 set max_wire_length 200

@@ -34,6 +34,11 @@ proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
 
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
 # Let a test case spoil the design or the settings
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) != ""} {
   puts "Case: $::env(CHECK_CASE)"
@@ -415,7 +420,7 @@ foreach inst [$block getInsts] {
     }
     continue
   }
-  if {[$inst findITerm SI] == "NULL"} {
+  if {[$inst findITerm SI] == "NULL" || [string match $spare_prefix* [$inst getName]]} {
     continue
   }
   dict set scan_flops $inst 0
@@ -498,6 +503,126 @@ dict for {clock chain_lengths} $lengths {
 }
 result [expr {[llength $problems] == 0 && $scan_chain_count == 16}] "scan chains" \
   [expr {[llength $problems] ? [join [lrange $problems 0 4] ", "] : "[join $summary {, }], every SE on $scan_enable_port"}]
+
+# Spare grid
+# The grid is recomputed from the settings and the keep-outs, and every point
+# outside them must hold a whole cluster.
+lassign $spare_origin origin_x origin_y
+lassign $spare_box box_width box_height
+set pitch [expr {round($spare_pitch * $dbu)}]
+set half_width [expr {round($box_width * $dbu / 2)}]
+set half_height [expr {round($box_height * $dbu / 2)}]
+set first_x [expr {[$core xMin] + round($origin_x * $dbu)}]
+set first_y [expr {[$core yMin] + round($origin_y * $dbu)}]
+set expected {}
+set skipped 0
+for {set col 0} {$first_x + $col * $pitch + $half_width <= [$core xMax]} {incr col} {
+  for {set row 0} {$first_y + $row * $pitch + $half_height <= [$core yMax]} {incr row} {
+    set x [expr {$first_x + $col * $pitch}]
+    set y [expr {$first_y + $row * $pitch}]
+    set blocked 0
+    foreach macro $macros {
+      set box [$macro getBBox]
+      if {$x - $half_width < [$box xMax] + $halo && $x + $half_width > [$box xMin] - $halo
+          && $y - $half_height < [$box yMax] + $halo && $y + $half_height > [$box yMin] - $halo} {
+        set blocked 1
+      }
+    }
+    if {$blocked} {
+      incr skipped
+    } else {
+      dict set expected [format "%s%02d_%02d" $spare_prefix $col $row] [list $x $y]
+    }
+  }
+}
+
+set wanted_kinds {tie 1}
+set spare_cells 0
+foreach {kind master_name count} $spare_mix {
+  dict set wanted_kinds $kind $count
+  incr spare_cells $count
+}
+incr spare_cells
+set members {}
+foreach inst [$block getInsts] {
+  if {[regexp "^(${spare_prefix}\\d\\d_\\d\\d)_(\[a-z0-9\]+)_\\d+\$" [$inst getName] -> cluster kind]} {
+    dict lappend members $cluster [list $kind {*}[centre_of $inst]]
+  }
+}
+set grid_problems {}
+dict for {cluster point} $expected {
+  if {![dict exists $members $cluster]} {
+    lappend grid_problems "$cluster is missing"
+    continue
+  }
+  set kinds {}
+  foreach member [dict get $members $cluster] {
+    dict incr kinds [lindex $member 0]
+  }
+  if {[lsort -stride 2 $kinds] != [lsort -stride 2 $wanted_kinds]} {
+    lappend grid_problems "$cluster holds [lsort -stride 2 $kinds]"
+  }
+}
+foreach cluster [dict keys $members] {
+  if {![dict exists $expected $cluster]} {
+    lappend grid_problems "$cluster is off the grid"
+  }
+}
+result [expr {[llength $grid_problems] == 0 && [dict size $expected] > 0}] "spare grid" \
+  [expr {[llength $grid_problems] ? [join [lrange $grid_problems 0 4] ", "] : [format "%d clusters of %d cells on the %.1f um grid, %d points skipped in keep-outs" \
+    [dict size $members] $spare_cells $spare_pitch $skipped]}]
+
+# Spare reach
+# A cluster reaches a cell when its farthest spare is within the limit. The
+# box around a cluster's spare centres bounds that distance from above, and
+# the cells it leaves in doubt are measured spare by spare.
+set reach [expr {round($spare_reach * $dbu)}]
+set bounds {}
+dict for {cluster list} $members {
+  set xs [lmap member $list { lindex $member 1 }]
+  set ys [lmap member $list { lindex $member 2 }]
+  lappend bounds [list $cluster [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
+    [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+}
+set worst 0.0
+set worst_cell ""
+set far 0
+set measured 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [centre_of $inst] x y
+  set best 1e18
+  foreach bound $bounds {
+    lassign $bound cluster x0 x1 y0 y1
+    set dx [expr {max(abs($x - $x0), abs($x - $x1))}]
+    set dy [expr {max(abs($y - $y0), abs($y - $y1))}]
+    set best [expr {min($best, hypot($dx, $dy))}]
+  }
+  if {$best > $reach} {
+    incr measured
+    set best 1e18
+    dict for {cluster list} $members {
+      set farthest 0.0
+      foreach member $list {
+        lassign $member kind sx sy
+        set farthest [expr {max($farthest, hypot($x - $sx, $y - $sy))}]
+      }
+      set best [expr {min($best, $farthest)}]
+    }
+  }
+  if {$best > $reach} {
+    incr far
+  }
+  if {$best > $worst} {
+    set worst $best
+    set worst_cell [$inst getName]
+  }
+}
+result [expr {$far == 0 && [dict size $members] > 0}] "spare reach" \
+  [format "%d cells farther than %.0f um from a whole cluster, the farthest %s at %.2f um" \
+    $far $spare_reach $worst_cell [um $worst]]
 
 if {$failures > 0} {
   puts "Floorplan check: $failures failed"

@@ -289,7 +289,7 @@ def main(check):
     check.say(f"reading {path}")
     netlist = Netlist(path, options.top)
     graph = Graph(netlist)
-    scan_flops = {name for name, (cell, _) in netlist.instances.items() if SCAN_FLOP.match(cell)}
+    scan_flops = {name for name, (cell, _) in netlist.instances.items() if SCAN_FLOP.match(cell) and not name.startswith("spare_")}
     plain_flops = [name for name, (cell, _) in netlist.instances.items() if re.match(r"^DFF", cell)]
     check.say(f"{len(netlist.instances)} instances, {len(scan_flops)} scan flops, {len(plain_flops)} other flops")
 

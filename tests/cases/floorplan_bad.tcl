@@ -53,3 +53,16 @@ foreach inst [$block getInsts] {
 $list_ram setPlacementStatus PLACED
 set origin [$list_ram getOrigin]
 $list_ram setOrigin [lindex $origin 0] [expr {[lindex $origin 1] - round($macro_gap * $dbu)}]
+
+# Remove one spare cluster from its grid point
+set removed 0
+foreach inst [$block getInsts] {
+  if {[string match spare_02_00_* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+if {$removed == 0} {
+  error "no spare cluster spare_02_00 to remove"
+}
+odb::dbNet_destroy [$block findNet spare_02_00_tie_low]
