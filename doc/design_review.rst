@@ -10,7 +10,13 @@ Rows 1 to 15 come from the first review. Rows 16 to 21 come from a second
 review of the fixed plan, and complete rows 2, 6, 9 and 10. Rows 22 to 27 come
 from a review of the fixed pin plan and the scan chain bands of release 1.1,
 which also worked the pin counts, tracks, spacing, spans and port budgets of
-the plan and found them sound.
+the plan and found them sound. Rows 28 to 33 come from a review of the
+revision 1 change (REV and STATUS bit 2) before its patch was final, from the
+specification and the change alone. It worked a drop and a STATUS read in one
+ring cycle, a ring reset during a core reset, a drop with no access pending,
+each reset alone in mid-traffic and the first access after each reset, and
+found those sound once rows 28 and 29 were fixed. Their outcomes are in the
+interface description (Register ring, Where requests meet).
 
 The bench runs named in the last column are those of the top-level testbench
 (``+test=NAME``). The self-test of the reference model is
@@ -244,3 +250,62 @@ The bench runs named in the last column are those of the top-level testbench
      - No fix needed in release 1.1: all 107 tie cells of its final netlist
        drive a load (each tie net has a second connection).
      - Final netlist of ``signoff_pins``, counted once
+   * - 28
+     - A CMD_EXEC or SNAP write whose status byte was 0 meets a core reset
+       before its last byte. The launch is swallowed by the reset, so STATUS
+       bit 1 never sets, and the first form of the change (set on a core
+       reset while bit 1 is set) left bit 2 clear. Software read the lost
+       command as completed.
+     - Serious
+     - The flag is decided from registers. An access that was due to stay
+       pending after an edge (bit 1 set with no acknowledge arriving, or a
+       launch at that edge) and is found clear is a drop.
+     - test=core_reset of revision 1, a reset at each byte of the write
+   * - 29
+     - The synchronized core reset asserts at once and is used
+       synchronously. Near a ``ring_clk`` edge the handshake registers and a
+       flag set from the reset itself can take it on different edges, and
+       the drop is missed. The status byte and the ``status`` register can
+       also take different ready values on that edge.
+     - Serious
+     - The flag reads no reset (row 28's form). A STATUS read returns a drop
+       found in its own cycle and its clear wins, so every drop is reported
+       by exactly one read. The status byte's race is left open: revision 0
+       has it too, and the fix puts a register into the ready term of every
+       status decision, about 30 more spare gates.
+     - Not reachable in zero-delay simulation. The register form is covered
+       by row 28's cases. Open item in the README
+   * - 30
+     - A core reset whose clearing edge meets a snapshot's acknowledge. The
+       snapshot register reloads during reset, because its clock gate opens
+       in reset, so COUNT0 to COUNT7 can take counts from during the reset,
+       and no drop is flagged.
+     - Medium
+     - No fix in revision 1. The fix (the snapshot gate kept shut in reset)
+       is in the core, outside the ring change. The interface tells you to
+       take the snapshot again after a core reset. Open item in the README.
+     - test=core_reset of revision 1 checks that the flag stays clear
+   * - 31
+     - An access A is dropped, and access B completes before STATUS is
+       read. The read shows bit 2 set, and software cannot tell which access
+       was lost.
+     - Low
+     - The interface states that bit 2 reports any access dropped since the
+       last STATUS read, so you read STATUS after each access.
+     - test=core_reset of revision 1
+   * - 32
+     - A ring reset with a core access in flight. The access may or may not
+       have taken effect, and the ring reset clears bit 2.
+     - Low
+     - The interface states that you repeat the access, writing CMD_BASE and
+       CMD_NEXT again first, because the ring reset clears them.
+     - test=ring_reset of revision 1, bit 2 clear after a ring reset
+   * - 33
+     - REV's value is folded into the read logic, so a later revision cannot
+       change it by moving a strap.
+     - Low
+     - No change. A later metal revision changes a REV bit with one or two
+       spare gates on data byte 0's cone (Specification, Metal-only changes).
+       Eight kept tie cells would cost eight gates now for a value that
+       changes once a revision.
+     - test=ring of revision 1, REV read

@@ -359,7 +359,9 @@ Registers
 Addr  Name        Type  Contents
 ====  ==========  ====  ======================================================
 0x00  ID          RO    0x51525458
-0x01  STATUS      RO    bit 0 core ready, bit 1 core access pending
+0x01  STATUS      RO    bit 0 core ready, bit 1 core access pending,
+                        bit 2 core access dropped (revision 1)
+0x02  REV         RO    bits 7:0 metal revision (revision 1 only)
 0x04  CMD_BASE    RW    bits 23:0 base for an open command
 0x05  CMD_NEXT    RW    bits 23:0 next PSN for an open command
 0x06  CMD_EXEC    WO    bits 9:0 slot, bit 16 go-back, bits 25:24 op
@@ -381,6 +383,31 @@ can be written at any time.
 A command is complete, and STATUS bit 1 clears, once it has entered its lane's
 operation queue behind every record that the block accepted before it. A
 snapshot is complete once the counters have been copied into COUNT0 to COUNT7.
+
+Revisions
+~~~~~~~~~
+
+Revision 0 is the base layout. Revision 1 is a metal-only change of it that
+adds REV and STATUS bit 2. Read REV to tell them apart: revision 0 answers
+status 3 with the data bytes passed on unchanged, and revision 1 answers
+status 0 with 1 in bits 7:0 and 0 above. A write to REV returns status 3 and
+has no effect. Everything else is the same in both revisions.
+
+In revision 1, STATUS bit 2 (DROPPED) tells you that a reset of the core
+dropped a core access. The node sets it when an access that was due to stay
+pending is found cleared: bit 1 was set with no acknowledge arriving, or a
+write to CMD_EXEC or SNAP launched at its last byte, and at the next
+``ring_clk`` edge bit 1 is clear. This also covers a write whose status byte
+was 0 but whose last byte met the reset, which never set bit 1. The flag is
+set at the edge after the one at which the handshake was cleared, and a
+STATUS read whose data byte 0 is taken at that edge already returns it. A read
+of STATUS returns the flag and clears it at the edge that takes data byte 0,
+so every drop is reported by exactly one read. A ring reset clears it.
+
+Bit 2 reports any core access dropped since the last STATUS read, not only
+the last one. Poll STATUS until bit 1 is clear after each core access, and
+read bit 2 in that same read: clear means the access completed, set means it
+was dropped and must be repeated once the core is ready again.
 
 Counters
 ~~~~~~~~
@@ -427,11 +454,28 @@ as they are, and clears the ring's own registers. A reset of the core alone
 leaves CMD_BASE, CMD_NEXT and the last snapshot in the ring, and core
 accesses return status 1 until the core's sweep ends.
 
+In revision 1 a reset of the core alone sets STATUS bit 2 when it drops an
+access, and a reset of the core with no access pending leaves the bit as it
+is. A ring reset clears the bit, also when it meets a drop or a reset of the
+core, and does not report the access that it cuts. That access may or may not
+have taken effect in the core, so repeat it after a ring reset, writing
+CMD_BASE and CMD_NEXT again first.
+
+A snapshot whose acknowledge reaches the ring on the edge at which a core
+reset clears the handshake is taken as complete, in both revisions, but its
+counters may have been read during the reset. Take the snapshot again after
+a core reset.
+
 Where requests meet
 -------------------
 
 The order of outcomes where two requests meet on one resource:
 
+- A drop and a STATUS read in the same ``ring_clk`` cycle (revision 1): the
+  read returns bit 2 set and clears it, so the drop is reported once. A drop
+  found one cycle after the read's data byte 0 sets the bit for the next read.
+- A ring reset and a drop (revision 1): the ring reset wins, and bit 2 is
+  clear after it, whichever reset is released first.
 - Back-to-back records of one stream on one slot are applied in acceptance
   order. The second sees the first's result.
 - A drain and a record on one slot are applied in the order they were issued.
