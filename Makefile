@@ -38,6 +38,8 @@ include scripts/reports/hold.mk
 include scripts/reports/ir.mk
 include scripts/reports/ports.mk
 include scripts/reports/scan_enable.mk
+include eco/eco.mk
+include tools/eco.mk
 endif
 
 # Content stamps
@@ -94,13 +96,17 @@ model:
 	$(MAKE) -C model/murphi
 
 # Whole sign-off run on the routed design, sign-off's power and ir on the
-# sustained workload, then the project's own checks
+# sustained workload, then the project's own checks, first on the base and
+# then on revision 1, the metal change
 SIGNOFF_THREADS ?= 8
 
-signoff: gds views
+signoff: gds views eco-gds eco-views
 	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG)
 	$(MAKE) ir-signoff-sustained
 	$(MAKE) checks
+	signoff run -j $(SIGNOFF_THREADS) $(ECO_CONFIG)
+	$(MAKE) eco-ir-signoff-sustained
+	$(MAKE) eco-checks
 
 # Small routed picture for the README, from the routed layout picture
 doc/quilotoa_rtx.png: $(FLOW_RESULTS)/$(DESIGN)_routed.png

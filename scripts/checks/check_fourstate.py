@@ -14,8 +14,8 @@ BENCH = Path(__file__).resolve().parent / "fourstate_bench.sv"
 SIMULATOR = ROOT / "tools" / "fourstate.sh"
 
 
-def rtl_files():
-    design = json.loads(need_file(ROOT / "design.json", "design description").read_text())
+def rtl_files(design_file):
+    design = json.loads(need_file(ROOT / design_file, "design description").read_text())
     files = [need_file(ROOT / name, "RTL file") for name in design["files"]]
     for macro in design.get("macros") or []:
         files.append(need_file(ROOT / "tb" / "macros" / f"{macro}.v", "SRAM model"))
@@ -59,7 +59,8 @@ def judge(check, label, results):
 
 def main(check):
     parser = argparse.ArgumentParser()
-    parser.add_argument("--rtl", action="store_true", help="simulate the RTL of design.json")
+    parser.add_argument("--rtl", action="store_true", help="simulate the RTL of the design description")
+    parser.add_argument("--design", default="design.json", help="design description of the RTL")
     parser.add_argument("--netlist", help="simulate this netlist with the kit's cell models")
     parser.add_argument("--top", default="quilotoa_rtx")
     parser.add_argument("--cycles", type=int, default=2000)
@@ -73,7 +74,7 @@ def main(check):
     models.mkdir(exist_ok=True)
 
     if options.rtl:
-        files = rtl_files()
+        files = rtl_files(options.design)
         # The RTL instantiates kit cells (the clock gate), which take the kit's models.
         cells = set()
         for path in files:

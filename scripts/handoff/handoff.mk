@@ -8,9 +8,15 @@ HANDOFF_SIGNOFF ?= build/signoff/$(DESIGN)
 HANDOFF_SUSTAINED ?= build/signoff/$(DESIGN)-sustained
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 
-.PHONY: handoff handoff-cases
+.PHONY: handoff handoff-base handoff-cases
 
+# Revision 1, the metal change, is the block that is handed off
 handoff:
+	$(HANDOFF_PYTHON) scripts/handoff/handoff.py --stages $(ECO_DIR) --signoff $(ECO_SIGNOFF) \
+		--sustained $(ECO_SUSTAINED) --out $(ECO_DIR)/handoff
+
+# Revision 0, the base layout
+handoff-base:
 	$(HANDOFF_PYTHON) scripts/handoff/handoff.py --stages $(BUILD_DIR) --signoff $(HANDOFF_SIGNOFF) \
 		--sustained $(HANDOFF_SUSTAINED) --out $(HANDOFF_DIR)
 
