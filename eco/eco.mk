@@ -174,3 +174,26 @@ eco-checks: $(ECO_DIR)/4_1_scan_chains.txt
 	$(CHECKS_PYTHON) $(CHECKS)/check_timing_model.py $(ECO_DIR)/6_final.def
 	$(CHECKS_PYTHON) $(CHECKS)/check_pin_plan.py $(ECO_DIR)/6_final.def --doc $(PIN_TABLE) \
 		--chains $(ECO_DIR)/4_1_scan_chains.txt
+
+# Ring paths into the changed registers, before and after, at SS and FF
+RING_DIR := build/ring_paths
+RING_CORNERS := SS FF
+RING_BASE_REGISTERS := u_ring_node.status[0]$$_DFFE_PP_ u_ring_node.status[1]$$_DFFE_PP_ \
+	u_ring_node.ring_out_data[0]$$_DFF_P_ u_ring_node.ring_out_data[1]$$_DFF_P_ u_ring_node.ring_out_data[2]$$_DFF_P_
+
+.PHONY: eco-ring-report
+
+eco-ring-report: $(ECO_DIR)/spares_used.tsv
+	@mkdir -p $(RING_DIR)
+	@flops="$$(awk -F'\t' '$$1 ~ /^u_ring_node\./ {print $$3}' $(ECO_DIR)/spares_used.tsv)"; \
+	for stage in base eco; do \
+	  if [ $$stage = base ]; then dir=$(FLOW_RESULTS); registers='$(RING_BASE_REGISTERS)'; \
+	  else dir=$(ECO_DIR); registers='$(RING_BASE_REGISTERS)'" $$flops"; fi; \
+	  for corner in $(RING_CORNERS); do \
+	    RESULTS_DIR=$(abspath $$dir) FLOW_SDC=$(abspath $(FLOW_SDC)) RING_CORNER=$$corner \
+	      RING_OUT=$(abspath $(RING_DIR))/$${stage}_$$corner.tsv RING_REGISTERS="$$registers" \
+	      $(PNR) scripts/reports/ring_paths.tcl > $(RING_DIR)/$${stage}_$$corner.log 2>&1 \
+	      || { tail -20 $(RING_DIR)/$${stage}_$$corner.log; echo "FAIL eco-ring-report: $$stage at $$corner"; exit 1; }; \
+	    grep '^Ring: ' $(RING_DIR)/$${stage}_$$corner.log; \
+	  done; \
+	done
