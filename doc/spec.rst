@@ -253,6 +253,18 @@ through its own synchronizer, copies a snapshot into COUNT0 to COUNT7, and
 clears STATUS bit 1. Core readiness (every lane's clearing sweep done) reaches
 the ring through a bit synchronizer.
 
+Revision 1, a metal-only change, adds REV at 0x02 and STATUS bit 2 (DROPPED).
+DROPPED is decided from ring registers alone. A register holds whether a
+core access was due to stay pending after the last edge (STATUS bit 1 set
+with no acknowledge arriving, or a CMD_EXEC or SNAP launch at that edge). If
+bit 1 is then clear, a reset of the core cleared the handshake and the access
+was dropped. The synchronized core reset asserts at once but is used
+synchronously, so near an edge it can reach the handshake's registers on
+different edges, and a flag that read the reset itself could miss the drop. A
+STATUS read returns the flag together with a drop found in its own cycle, and
+clears the flag at the edge that takes data byte 0. A ring reset clears it.
+The interface description gives the outcomes.
+
 Limits and error cases
 ----------------------
 
@@ -957,6 +969,68 @@ Targets
      - At most 16 cycles
    * - Size
      - About 50,000 instances at ``LANES = 4``
+
+Metal-only changes
+------------------
+
+A change of function after tapeout is made in metal on the base's final
+database, with the spare cells (see Spare cells) taking the new logic. The
+base's RTL, testbench and scripts stay as they are, so that make rebuilds the
+base exactly. Each change has its own folder of patches and its own sign-off
+configuration, and revision 1 is built this way by ``make eco``.
+
+The change's cones are written as a small RTL module whose inputs are nets of
+the base (register outputs, the old next-state nets of the registers that
+change, and buffered port nets) and whose outputs replace the next-state
+nets of those registers. Synthesis builds it from the spare masters alone.
+Each gate then goes to the nearest free spare of its master, placed after
+the gates whose nets it shares, and each new register to a spare flop whose
+clock pin joins the leaf net that clocks its neighbours. Only nets whose pins
+change are unrouted. They are routed in a scratch copy of the layout in which
+every other net is held as special wiring, because the router otherwise
+moves neighbouring wires and clock trunks, and their routes are spliced into
+the edited DEF. A tap is taken only from a net that is routed at or below
+the change's top layer, so that no higher mask changes. The patched RTL,
+synthesized whole, is the reference that the changed layout is proved equal
+to.
+
+Revision 1 takes 57 gates and two flops from 9 of the 56 clusters, and
+reroutes 96 nets on M1 to M5. Its sign-off configuration freezes the cells,
+their places, the pins, the outline and every layer from V5 up, and lets the
+ring clock's tree gain the two spare flops as sinks. The change's record
+(``runs/eco1.rst``) gives the mapping and the figures.
+
+To make the next metal-only change:
+
+#. Write the RTL change as a patch on the frozen RTL (``eco/`` holds
+   revision 1's as ``rtl.patch``) and the test additions as a patch on the
+   locked testbench (``bench.patch``), applied to a copy by
+   ``eco/source.py``. Have the change reviewed from the specification and
+   the patch alone, and put the findings into the design review.
+#. Write the changed cones as a module on the base's nets (as
+   ``rev1_cones.sv``) and list where each of its ports joins the base (as
+   ``rev1_taps.tsv``). Register outputs come from the flops' QN pins, so
+   their ports are inverted. Keep each cone small: every gate needs a free
+   spare of its master nearby, and a cluster holds three NAND2, three
+   inverters and two NOR2 of the common kinds.
+#. Make a new folder and configuration for the revision (the change's
+   targets and ``ECO_DIR`` name revision 1 in ``eco/eco.mk``), starting from
+   the last released database, whose final DEF is the ``start`` of the
+   frozen table. A second change on top of revision 1 starts from revision
+   1's final DEF and finds its used spares taken, because their inputs no
+   longer sit on the tie net.
+#. Run ``make eco``. The mapping stops when a master has no free spare left,
+   when a tap is routed above the top layer, or when a changed net cannot be
+   routed clean. Read ``spares_used.tsv`` for the distance of each spare
+   from its gate's neighbours, and the change's final log for timing.
+#. A hold miss on the new wires is mended with a spare delay cell or buffer
+   mapped into the path in the same way, never with a new cell. Each cluster
+   holds two HB1xp67 delay cells and two BUFx2.
+#. Run the change's sign-off configuration and its project checks (``make
+   signoff`` runs both revisions). The frozen check must show no cell added,
+   removed, moved or resized and no change above the top layer, and the
+   equivalence checks must prove the changed layout equal to the patched
+   RTL.
 
 Reference model
 ---------------

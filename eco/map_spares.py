@@ -338,9 +338,11 @@ def main():
 
     for handle, flop in flops.items():
         spare = flop["spare"]
-        for pin, net in (("CLK", flop["leaf"]), ("QN", net_of("dropped_n") if handle == "dropped" else None)):
-            if net is None:
-                continue
+        # The flop's output feeds every cone pin that reads its QN
+        readers = [cone for cone, words in sources.items() if words == ["pin", f"@{handle}", "QN"]]
+        if len(readers) != 1:
+            sys.exit(f"map: {len(readers)} cone pins read the flop {handle}")
+        for pin, net in (("CLK", flop["leaf"]), ("QN", net_of(readers[0]))):
             old = pin_net.get((spare, pin))
             if old:
                 changed.add(old)
