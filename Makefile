@@ -96,15 +96,25 @@ model:
 	$(MAKE) -C model/murphi
 
 # Whole sign-off run on the routed design, sign-off's power and ir on the
-# sustained workload, then the project's own checks, first on the base and
-# then on revision 1, the metal change
-SIGNOFF_THREADS ?= 8
+# sustained workload, then the project's own checks, on the base and on
+# revision 1, the metal change, side by side
+#
+# SIGNOFF_OPTIONS passes options such as --release to both whole runs.
+SIGNOFF_THREADS ?= 7
+SIGNOFF_OPTIONS ?=
+
+.PHONY: signoff-base signoff-eco
 
 signoff: gds views eco-gds eco-views
-	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG)
+	$(MAKE) -j 2 signoff-base signoff-eco
+
+signoff-base:
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) $(SIGNOFF_CONFIG)
 	$(MAKE) ir-signoff-sustained
 	$(MAKE) checks
-	signoff run -j $(SIGNOFF_THREADS) $(ECO_CONFIG)
+
+signoff-eco:
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) $(ECO_CONFIG)
 	$(MAKE) eco-ir-signoff-sustained
 	$(MAKE) eco-checks
 

@@ -82,7 +82,7 @@ $(ECO_DIR)/6_final.inputs: $(ECO_DIR)/6_3_splice.def FORCE
 $(ECO_FINAL) &: $(ECO_DIR)/6_final.inputs
 	$(call run_eco_stage,finish,6_final)
 
-eco: $(ECO_FINAL)
+eco: $(ECO_FINAL) $(ECO_DIR)/1_synth.v
 
 # GDS of the changed layout
 $(ECO_DIR)/6_final.gds.inputs: $(ECO_DIR)/6_final.def FORCE
