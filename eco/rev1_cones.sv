@@ -47,7 +47,8 @@ module rev1_cones (
   // A REV read returns status 0 and the revision in data byte 0
   assign rev_status = ring_in_valid && position == 3'd2 && address == 8'h02 && target_write_n;
   assign rev_status_byte = rev_status && !target_n;
-  assign read_data0 = ring_in_valid && position == 3'd3 && !target_n && target_write_n && status_done;
+  // Data byte 0 also leaves at position 7, which the frame count never reaches
+  assign read_data0 = ring_in_valid && position[1:0] == 2'd3 && !target_n && target_write_n && status_done;
 
   assign status_next = status_next_base & {2{!rev_status}};
   assign out_next[1] = out_next_base[1] && !rev_status_byte;
@@ -61,8 +62,8 @@ module rev1_cones (
   assign flagged = !dropped_n || access_dropped;
 
   // STATUS bit 2 reads the flag, and the read clears it
-  assign status_read = read_data0 && address == 8'h01;
-  assign out_next[2] = out_next_base[2] || (status_read && flagged && ring_rst_n);
+  assign status_read = read_data0 && !position[2] && address == 8'h01;
+  assign out_next[2] = out_next_base[2] || (read_data0 && address == 8'h01 && flagged && ring_rst_n);
   assign dropped_next = ring_rst_n && !status_read && flagged;
 
 endmodule
