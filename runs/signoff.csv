@@ -12,16 +12,16 @@ quilotoa_rtx,bench_virus_sram_access_pct_state0,100
 quilotoa_rtx,bench_virus_sram_access_pct_state1,100
 quilotoa_rtx,bench_virus_sram_access_pct_state2,100
 quilotoa_rtx,bench_virus_sram_access_pct_state3,100
-quilotoa_rtx,cell_area_um2,10092.1
+quilotoa_rtx,cell_area_um2,10123.1
 quilotoa_rtx,core_area_um2,34103.6
 quilotoa_rtx,die_area_um2,34910.9
 quilotoa_rtx,excepted_endpoints,1320
 quilotoa_rtx,exceptions,9
-quilotoa_rtx,hold_slack_ns,0.010127
+quilotoa_rtx,hold_slack_ns,0.00947
 quilotoa_rtx,max_delays_ns,1.176
 quilotoa_rtx,period_ns,1.176
-quilotoa_rtx,power_mw,58.7899
-quilotoa_rtx,setup_slack_ns,0.048348
+quilotoa_rtx,power_mw,58.3006
+quilotoa_rtx,setup_slack_ns,0.044087
 quilotoa_rtx,synth_cells,62408
 quilotoa_rtx,timed_endpoints,61070
-quilotoa_rtx,wire_length_um,453581
+quilotoa_rtx,wire_length_um,452197
