@@ -170,7 +170,8 @@ eco-checks: $(ECO_DIR)/4_1_scan_chains.txt
 	$(CHECKS_PYTHON) $(CHECKS)/check_vt_share.py $(ECO_DIR)/6_final.v
 	$(MAKE) check-utilization CHECKS_DIR=$(ECO_CHECKS_DIR)
 	$(CHECKS_PYTHON) $(CHECKS)/check_power_ratio.py $(ECO_DIR)/6_final.v --def $(ECO_DIR)/6_final.def \
-		--spef $(ECO_DIR)/6_final_TT.spef --rtl $(ECO_RTL_FILES) --bench $(ECO_BENCH_FILES)
+		--spef $(ECO_DIR)/6_final_TT.spef --rtl $(ECO_RTL_FILES) $(addprefix tb/macros/,$(addsuffix .v,$(MACROS))) \
+		--bench $(ECO_BENCH_FILES)
 	$(CHECKS_PYTHON) $(CHECKS)/check_timing_model.py $(ECO_DIR)/6_final.def
 	$(CHECKS_PYTHON) $(CHECKS)/check_pin_plan.py $(ECO_DIR)/6_final.def --doc $(PIN_TABLE) \
 		--chains $(ECO_DIR)/4_1_scan_chains.txt
@@ -197,3 +198,15 @@ eco-ring-report: $(ECO_DIR)/spares_used.tsv
 	    grep '^Ring: ' $(RING_DIR)/$${stage}_$$corner.log; \
 	  done; \
 	done
+
+# Picture of the change: the rerouted nets highlighted over the placed cells
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/eco1_change.png
+
+$(ECO_DIR)/eco1_change.png: $(ECO_DIR)/6_final.def $(ECO_DIR)/changed_nets.txt eco/picture.tcl
+	PICTURE_DEF=$(abspath $(ECO_DIR)/6_final.def) PICTURE_NETS=$(abspath $(ECO_DIR)/changed_nets.txt) \
+	  PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_splash -exit eco/picture.tcl > $(ECO_LOGS)/picture.log 2>&1
+
+doc/eco1_change.png: $(ECO_DIR)/eco1_change.png
+	convert $< -resize 480x -colors 64 $@
