@@ -995,7 +995,7 @@ synthesized whole, is the reference that the changed layout is proved equal
 to.
 
 Revision 1 takes 57 gates and two flops from 9 of the 56 clusters, and
-reroutes 96 nets on M1 to M5. Its sign-off configuration freezes the cells,
+reroutes 97 nets on M1 to M5. Its sign-off configuration freezes the cells,
 their places, the pins, the outline and every layer from V5 up, and lets the
 ring clock's tree gain the two spare flops as sinks. The change's record
 (``runs/eco1.rst``) gives the mapping and the figures.
