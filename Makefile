@@ -105,7 +105,7 @@ SIGNOFF_OPTIONS ?=
 
 .PHONY: signoff-base signoff-eco
 
-signoff: gds views eco-gds eco-views
+signoff: gds views eco eco-gds eco-views
 	$(MAKE) -j 2 signoff-base signoff-eco
 
 signoff-base:

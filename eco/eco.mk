@@ -150,7 +150,7 @@ ECO_BENCH_FILES = $(addprefix $(ECO_DIR)/src/,$(BENCH_FILES))
 
 .PHONY: eco-signoff eco-ir-signoff-sustained eco-checks
 
-eco-signoff: eco-gds eco-views
+eco-signoff: eco eco-gds eco-views
 	signoff run -j $(SIGNOFF_THREADS) $(ECO_CONFIG)
 
 eco-ir-signoff-sustained:
