@@ -1,7 +1,7 @@
 Quilotoa-RTX integration
 ========================
 
-Quilotoa-RTX (``quilotoa_rtx``) is a flat ASAP7 block of 70,129 placed cells
+Quilotoa-RTX (``quilotoa_rtx``) is a flat ASAP7 block of 70,519 placed cells
 with four lanes and eight SRAMs. It runs on the 850 MHz core clock ``clk``
 and on the 100 MHz register-ring clock ``ring_clk``, and it carries 16 scan
 chains. It takes NACK records and trim notices on its west edge and sends
@@ -10,31 +10,31 @@ registers over the ring on its south edge. The ports and the record formats
 are given in the Quilotoa-RTX interface, and this guide adds what you need to
 place, feed, clock and test the block in the NIC top level.
 
-You receive release 1.2. It was built by ``make signoff`` from a clean
-checkout of commit f6eb9a0 (run ``signoff_clean_1_2``, SIGNOFF PASS and every
-project check passed) and signed off with ``--release`` from a second clean
-checkout of the same commit (run ``release_1_2``, SIGNOFF PASS). A third
-clean checkout of that commit built the layout for the recorded run
-``signoff_hold``. All three gave the same routed database (``6_final.def``,
-sha256 b0f98275e089). The figures below were
-measured on that database in run ``signoff_clean_1_2`` and its ``make
-checks``, unless they name another run. Figures that rest on the SRAMs'
+You receive release 1.3, revision 1. Revision 0 is the base layout, with 56
+clusters of spare cells. Revision 1 is a metal-only change of it that adds
+REV and STATUS bit 2 on the register ring (see Register ring). Both were
+built by ``make signoff`` from a clean checkout of commit 67c993a (run
+``release_1_3``), whose whole sign-off runs of both revisions were release
+runs with SIGNOFF PASS. Their routed databases (``6_final.def``, sha256
+724254f0efde for revision 0 and c5a77b89bb89 for revision 1) are those of the
+recorded runs ``signoff_spares`` and ``signoff_eco1``. The figures below were
+measured on revision 1's database in that run and its checks, or by the
+report that they name on the same database. Figures that rest on the SRAMs'
 typical-only views are estimates and are marked so.
 
-Release 1.2 has the RTL, outline, pin plan, port budgets and functional
-constraints of release 1.1 and differs from it as follows:
+Release 1.3 has the RTL, outline, pin plan, port budgets, bumps, grid and
+constraints of release 1.2 and differs from it as follows:
 
-- Each scan chain is ordered by clock-tree leaf once the tree is built, with
-  its flops, head and tail unchanged (see Scan and test). The hold repair
-  works to margins derived from the measured gap to sign-off and may use the
-  kit's delay cells. The block now holds 1,594 hold buffers instead of 5,433.
-- The shift mode times ``scan_en`` within the scan ports' budget, and the
-  package holds a timing model of the shift mode for each corner (see Scan
-  and test, and Views).
+- The base layout holds 1,008 spare cells (98.8 um2) in 56 clusters on a
+  21 um grid. Their inputs are tied low and their outputs open, and their
+  flops take no clock and join no chain.
+- Revision 1 uses 57 spare gates and two spare flops, and its wires change
+  only M1 to M5 and V1 to V4. Its cells, their places, the pins, the
+  abstract's outline and every layer from V5 up are those of revision 0.
+  The two spare flops join the ``ring_clk`` tree at existing leaves.
 
-Releases 1.0 (commit 2a4ab5f) and 1.1 (commit ae94bf8) can still be rebuilt
-from their commits. The pins, the bumps and the grid of release 1.1 are
-unchanged.
+Releases 1.0 (commit 2a4ab5f), 1.1 (commit ae94bf8) and 1.2 (commit
+f6eb9a0) can still be rebuilt from their commits.
 
 Outline
 -------
@@ -226,45 +226,44 @@ figures below are measured from the clock pin, without the analysis derates.
      - FF
      - Source
    * - Insertion delay, latest sink
-     - 238.3 ps
-     - 177.9 ps
-     - 144.8 ps
+     - 252.2 ps
+     - 190.4 ps
+     - 155.9 ps
      - ``check-clock``
    * - Earliest sink
-     - 214.0 ps
-     - 158.2 ps
-     - 126.5 ps
+     - 228.0 ps
+     - 169.3 ps
+     - 136.3 ps
      - ``check-clock``
    * - Skew over 11,255 register and SRAM clock pins
-     - 24.3 ps
-     - 19.7 ps
-     - 18.3 ps
+     - 24.2 ps
+     - 21.1 ps
+     - 19.6 ps
      - ``check-clock``
    * - Mean arrival, all sinks
-     - 224.7 ps
-     - 166.3 ps
-     - 134.1 ps
+     - 241.1 ps
+     - 180.4 ps
+     - 146.5 ps
      - ``check-clock``
    * - Mean arrival, 414 port registers
-     - 222.2 ps
-     - 164.6 ps
-     - 132.9 ps
+     - 237.9 ps
+     - 177.7 ps
+     - 144.5 ps
      - ``make port-clock``, below
    * - Farthest port register from the mean of all sinks
-     - 10.3 ps
-     - 6.9 ps
-     - 4.9 ps
+     - 13.1 ps
+     - 10.1 ps
+     - 8.5 ps
      - ``check-clock``
 
 The limits are 350 ps of insertion delay and 80 ps of skew at each corner, and
 59 ps (5% of the period) between a port register and the mean. The
-``check-clock`` figures come from ``make checks`` on the release database,
-run after ``signoff_clean_1_2`` in the same build. The sign-off report of
-``signoff_clean_1_2`` gives a mean clock arrival of 216.6 ps at SS, 161.1 ps at TT
-and 130.5 ps at FF, and port registers in ``func`` at most 8.8 ps from it. The sign-off
-extracts the routed database again with different settings and counts a
-different set of port registers (444), so its means lie up to 8.1 ps below
-the check's. The check's figures are taken on the SPEF that you receive, and
+``check-clock`` figures come from ``make eco-checks`` on revision 1's
+database in run ``release_1_3``. That run's sign-off report gives a mean
+clock arrival of 233.7 ps at SS, 175.8 ps at TT and 143.4 ps at FF, and port
+registers in ``func`` at most 12.4 ps from it. The sign-off extracts the
+routed database again with different settings and counts a different set of
+port registers, so its means lie up to 7.4 ps below the check's. The check's figures are taken on the SPEF that you receive, and
 are the ones your timing at the top will reproduce.
 
 The port registers of each interface, and the mean of their clock arrival,
@@ -281,29 +280,29 @@ are:
      - FF, mean (range)
    * - NACK records
      - 197
-     - 221.6 (218.9 to 232.1) ps
-     - 163.8 (161.4 to 170.5) ps
-     - 132.2 (129.8 to 137.0) ps
+     - 239.5 (236.6 to 240.9) ps
+     - 178.4 (175.3 to 180.8) ps
+     - 144.8 (141.3 to 147.3) ps
    * - Trim notices
      - 101
-     - 223.3 (221.5 to 232.0) ps
-     - 165.0 (163.4 to 170.4) ps
-     - 132.9 (131.6 to 136.3) ps
+     - 236.4 (231.4 to 242.2) ps
+     - 177.4 (174.1 to 180.9) ps
+     - 144.8 (141.4 to 147.3) ps
    * - Bursts
      - 66
-     - 222.8 (219.5 to 226.1) ps
-     - 167.0 (164.5 to 169.6) ps
-     - 136.0 (133.9 to 137.9) ps
+     - 235.3 (228.1 to 242.1) ps
+     - 175.6 (170.3 to 180.8) ps
+     - 142.3 (138.0 to 146.4) ps
    * - Window updates
      - 50
-     - 221.3 (214.2 to 229.6) ps
-     - 163.8 (159.4 to 169.5) ps
-     - 132.0 (129.3 to 136.2) ps
+     - 237.9 (228.5 to 244.9) ps
+     - 178.4 (171.9 to 183.4) ps
+     - 145.3 (140.4 to 149.2) ps
    * - Register ring (``ring_clk``)
-     - 101
-     - 144.3 (141.9 to 144.8) ps
-     - 103.8 (102.4 to 104.4) ps
-     - 80.8 (79.4 to 81.6) ps
+     - 103
+     - 151.0 (149.1 to 155.4) ps
+     - 111.5 (110.5 to 114.7) ps
+     - 88.8 (88.3 to 91.2) ps
 
 The four core interfaces hold the 414 port registers of ``check-clock``
 between them, and no register serves two interfaces.
@@ -319,15 +318,15 @@ check does. For each interface it collects the registers that the input
 ports reach (``get_fanout -endpoints_only -only_cells``) and those that
 drive the output ports (``get_fanin -startpoints_only -only_cells``), leaves
 out clock gates, and averages ``arrival_max_rise`` over their clock pins.
-The table comes from ``make port-clock`` with ``PORT_STAGES`` set to the
-build folder of ``signoff_hold``, whose final DEF is the release database. At each
-corner the mean of the 414 port registers agrees within 0.1 ps with the
-arrivals that ``check-clock`` prints for the same registers from the DEF.
+The table comes from ``make port-clock`` with ``PORT_STAGES`` set to
+revision 1's build folder (``build/quilotoa_rtx_eco1``). The ring's 103 port
+registers include the two spare flops that revision 1 clocks, because they
+read ``ring_in_valid``.
 
-The ring clock's tree is small: 427 sinks, 145.5 ps of insertion delay at SS
-(105.7 ps at TT, 83.3 ps at FF) and 3.5 ps of skew at SS (3.3 ps at TT,
-3.9 ps at FF), from ``check-clock``. Its mean arrival is 143.8 ps at SS,
-103.8 ps at TT and 81.5 ps at FF.
+The ring clock's tree is small: 429 sinks, two of them revision 1's spare
+flops, 155.4 ps of insertion delay at SS (114.6 ps at TT, 91.8 ps at FF) and
+6.6 ps of skew at SS (4.4 ps at TT, 3.7 ps at FF), from ``check-clock``. Its
+mean arrival is 150.1 ps at SS, 111.7 ps at TT and 90.0 ps at FF.
 
 The timing models carry the insertion delay of both clocks as clock tree path
 tables, indexed by the slew at the clock pin, so your timing at the top sees
@@ -440,6 +439,14 @@ and passes the frame on, and the node that receives it at 0 is the target.
 The frame, the registers (ID reads 0x51525458) and the counters are
 specified in the Quilotoa-RTX interface (Register ring).
 
+Read REV (0x02) to tell the revisions apart: revision 0 answers status 3,
+and revision 1 answers status 0 with data 1. In revision 1, STATUS bit 2
+tells you that a reset of the core dropped a core access. Read STATUS after
+each core access, once bit 1 is clear: bit 2 clear means the access
+completed, and bit 2 set means that it was dropped and must be repeated.
+The read clears bit 2. After a ring reset, repeat any access that was in
+flight, because a ring reset clears bit 2 without reporting it.
+
 Scan and test
 -------------
 
@@ -453,11 +460,13 @@ climbs the west half of its band in rows 2.16 um apart and comes down the
 east half. Both ends of a chain therefore lie near the south edge, below its
 scan pair. After the clock tree is built, each chain is ordered again so that
 it takes the flops of one clock-tree leaf in a row, with its flops, head and
-tail unchanged. The lengths and inversions below were traced in the final
-netlist of run ``signoff_clean_1_2`` by ``make check-scan-shift``, which then
-shifted a pattern through each chain in simulation without a wrong bit. No link
-passes through an inverter, so each chain inverts once for each flop, and
-each chain keeps the polarity that it had in release 1.1.
+tail unchanged. The lengths and inversions below were traced in revision 1's
+final netlist in run ``release_1_3`` by ``check-scan-shift``, which then
+shifted a pattern through each chain in simulation without a wrong bit. Some
+links pass through a pair of inverters that the layout added, so a chain
+inverts once for each flop and twice for each pair, and each chain keeps the
+polarity that it had in release 1.1. Revision 1 leaves the chains as the
+base has them.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -475,7 +484,7 @@ each chain keeps the polarity that it had in release 1.1.
    * - 1
      - ``clk``
      - 750
-     - 750
+     - 756
      - true
    * - 2
      - ``clk``
@@ -485,7 +494,7 @@ each chain keeps the polarity that it had in release 1.1.
    * - 3
      - ``clk``
      - 750
-     - 750
+     - 760
      - true
    * - 4
      - ``clk``
@@ -495,47 +504,47 @@ each chain keeps the polarity that it had in release 1.1.
    * - 5
      - ``clk``
      - 750
-     - 750
+     - 758
      - true
    * - 6
      - ``clk``
      - 749
-     - 749
+     - 753
      - inverted
    * - 7
      - ``clk``
      - 750
-     - 750
+     - 752
      - true
    * - 8
      - ``clk``
      - 749
-     - 749
+     - 753
      - inverted
    * - 9
      - ``clk``
      - 750
-     - 750
+     - 758
      - true
    * - 10
      - ``clk``
      - 749
-     - 749
+     - 753
      - inverted
    * - 11
      - ``clk``
      - 750
-     - 750
+     - 758
      - true
    * - 12
      - ``clk``
      - 749
-     - 749
+     - 751
      - inverted
    * - 13
      - ``clk``
      - 750
-     - 750
+     - 756
      - true
    * - 14
      - ``clk``
@@ -572,44 +581,46 @@ enables of 11,666 scan flops and the test enables of 314 clock gates, and
 reaches the 428 loads on ``ring_clk`` as an ordinary path at 10 ns, because
 both clocks come from the same tester edge. ``test_mode`` is a constant in
 both modes. The layout built the ``scan_en`` tree for a capture edge at the
-core period, with 290 buffers and 373 inverters in 11 levels and at most 64
+core period, with 368 buffers and 367 inverters in 11 levels and at most 64
 loads a net.
 
-.. list-table:: ``scan_en`` in ``shift`` on the release database
+.. list-table:: ``scan_en`` in ``shift`` on revision 1's database
    :header-rows: 1
    :widths: 52 24 24
 
    * - Figure
      - SS
      - FF
-   * - Worst setup slack at an SE pin (sign-off)
-     - +5,453 ps
-     - +5,663 ps
-   * - Worst hold slack at an SE pin (sign-off)
-     - +37.7 ps
-     - +26.2 ps
+   * - Worst setup slack at an SE pin
+     - +5,457 ps
+     - +5,683 ps
+   * - Worst hold slack at an SE pin
+     - +35.7 ps
+     - +22.0 ps
    * - Delay from the port to the SE pins, earliest to latest
-     - 67 to 353 ps
-     - 41 to 221 ps
+     - 93 to 380 ps
+     - 55 to 229 ps
    * - Latest arrival at an SE pin from the clock edge
-     - 4,589 ps
-     - 4,361 ps
+     - 4,633 ps
+     - 4,383 ps
 
-The slack comes from run ``signoff_clean_1_2``, where every timing item
-passed in both modes at SS, TT and FF. The delays and arrivals through the
-tree come from ``make scan-enable-report`` on the same database, which reads
-the flow's own SPEF. The worst capture path inside a clock has +8.87 ns of
-setup slack at SS (the same report), and the worst hold slack in ``shift`` is
-+10.1 ps at FF, on the same scan link of the ring chain as in ``func``
-(sign-off).
+Every figure of the table comes from ``make scan-enable-report`` with
+``SCAN_ENABLE_STAGES`` set to revision 1's build folder, which reads the
+flow's own SPEF. Sign-off's slack check, in which every timing item passed in
+both modes at SS, TT and FF (run ``release_1_3``), times the same pins. The
+worst capture path inside a clock has +8.81 ns of setup slack at SS (the same
+report), and the worst hold slack in ``shift`` is +9.4 ps at FF (sign-off).
 
 Views
 -----
 
-You receive the views in ``build/quilotoa_rtx/handoff/``, which ``make
-handoff`` fills from the final database, with a manifest of their SHA-256
-sums. All come from the release database that runs ``signoff_hold``,
-``signoff_clean_1_2`` and ``release_1_2`` judged.
+You receive the views of revision 1 in ``build/quilotoa_rtx_eco1/handoff/``,
+which ``make handoff`` fills from revision 1's final database, with a
+manifest of their SHA-256 sums. All come from the database that run
+``release_1_3`` judged. ``make handoff-base`` fills
+``build/quilotoa_rtx/handoff/`` with revision 0's views in the same way.
+The two packages have the same pins and abstract outline, and their timing
+models differ only on the ring paths that the change touches.
 
 .. list-table::
    :header-rows: 1
@@ -652,19 +663,19 @@ sums. All come from the release database that runs ``signoff_hold``,
 You time the functional mode with the functional models and the shift mode
 with the shift models. Each model's port arcs (setup and hold at the inputs,
 clock to output at the outputs) agree with flat timing of the routed database
-at the same corner within 0.93 ps for each of the nine port groups of the
+at the same corner within 1.13 ps for each of the nine port groups of the
 functional models at SS, TT and FF, the resets and scan ports included
-(``check-timing-model`` on the release database in run
-``signoff_clean_1_2``, limit 5 ps). The largest difference is +0.93 ps, on
-``scan_out[15]`` at SS. The shift models agree with flat timing in ``shift``
-within 0.93 ps for the scan ports and ``scan_en`` at SS, TT and FF, the
-largest difference being +0.93 ps on ``scan_out[15]`` at SS and at most
-0.21 ps on ``scan_en`` (the same run). The models are written without the analysis
+(``check-timing-model`` on revision 1's database in run ``release_1_3``,
+limit 5 ps). The largest difference is +1.13 ps, on ``window_data[45]`` at
+SS. The shift models agree with flat timing in ``shift`` within 0.66 ps for
+the scan ports and ``scan_en`` at SS, TT and FF, the largest difference being
++0.66 ps on ``scan_out[14]`` at SS and at most 0.16 ps on ``scan_en`` (the
+same run). The models are written without the analysis
 derates, so apply your own derates to them. A reset input's arc is a recovery
 check against the model's clock pin, because a Liberty arc can't ignore clock
-latency as the block's maximum delay on the reset pins does. On the release
-database sign-off found +48.3 ps of setup slack in ``func`` at SS and +10.1 ps
-of hold slack at FF (run ``signoff_clean_1_2``).
+latency as the block's maximum delay on the reset pins does. On revision 1's
+database sign-off found +44.1 ps of setup slack in ``func`` at SS and +9.4 ps
+of hold slack at FF (run ``release_1_3``).
 
 Both modes share the structure below and differ in their periods and case
 analysis.
@@ -750,10 +761,10 @@ The ready inputs are the tightest paths at the ports, because each is the
 load enable of its stream's output register. The Quilotoa-RTX specification
 gives the split of each interface (Timing).
 
-Every interface keeps its budget on the release database. The worst output
-path in ``func`` at SS has +305.9 ps of slack (``window_data[41]``, run
-``signoff_clean_1_2``), and the worst hold path to an output has +53.0 ps at
-FF (``ring_out_valid``). The worst setup and hold slack of each interface on
+Every interface keeps its budget on revision 1's database. The worst output
+path in ``func`` at SS has +267.8 ps of slack (``window_data[10]``), and the
+worst hold path to an output has +40.8 ps at FF (``window_data[29]``), from
+``make port-report`` on the flow's own SPEF. The worst setup and hold slack of each interface on
 the release 1.1 database, from ``make port-report``, are given in the record
 Fixed pin plan against release 1.0 (Port paths). They were not measured again
 on this release.
@@ -796,9 +807,10 @@ have filled to the end of the offered traffic (4,116 ns for the virus and
 virus, and ``make ir-signoff-sustained`` runs the same two checks on the
 sustained workload with the same SRAM power and feed points.
 
-The figures below come from the release run ``signoff_clean_1_2``: the virus
-from its whole sign-off run, and the sustained workload from its ``make
-ir-signoff-sustained`` run on the same database.
+The figures below come from run ``release_1_3`` on revision 1's database:
+the virus from its whole sign-off run, and the sustained workload from its
+sustained run (``make eco-ir-signoff-sustained``) on the same database.
+Revision 0 differs by less than 0.01 mW and 0.01 mV.
 
 .. list-table::
    :header-rows: 1
@@ -808,37 +820,39 @@ ir-signoff-sustained`` run on the same database.
      - Virus
      - Sustained
    * - Power, SRAMs included
-     - 58.8 mW
-     - 51.9 mW
+     - 58.3 mW
+     - 51.4 mW
    * - SRAMs (estimate: stated access power and Liberty power)
      - 38.7 mW
      - 38.6 mW
    * - Standard cells
-     - 20.1 mW (clock 4.3, registers 7.8, logic 8.0)
-     - 13.2 mW (clock 4.1, registers 5.5, logic 3.6)
+     - 19.6 mW (clock 3.9, registers 7.7, logic 8.0)
+     - 12.7 mW (clock 3.7, registers 5.5, logic 3.5)
    * - Static drop, VDD
-     - 1.13% (7.88 mV)
-     - 1.05% (7.37 mV)
+     - 1.12% (7.82 mV)
+     - 1.04% (7.31 mV)
    * - Static drop, VSS
-     - 0.99% (6.95 mV)
-     - 0.95% (6.63 mV)
+     - 1.02% (7.16 mV)
+     - 0.93% (6.51 mV)
 
 The project check ``check-power-ratio`` gives the standard-cell power of
-both workloads from RTL activity: 25.14 mW for the virus and 16.61 mW for the
-sustained workload, a ratio of 1.513 (at least 1.25), in the ``make checks``
-of run ``signoff_clean_1_2``. It counts activity differently from the
+both workloads from RTL activity: 24.79 mW for the virus and 16.36 mW for the
+sustained workload, a ratio of 1.515 (at least 1.25), on revision 1's
+database in the checks of run ``release_1_3``. It counts activity differently from the
 sign-off power check, so its figures differ from the table's.
 
 The limit is a static drop of 3% per rail at 1.2 times the virus power, which
 is 2.5% at the virus power. At 1.2 times the release virus power the block's
-own drop, from the bump pads to the cells, is 9.46 mV (1.35%) on VDD and 8.34
-mV (1.19%) on VSS, 45% and 40% of the limit. That leaves 11.54 mV on VDD and
-12.66 mV on VSS for the package and the grid above the bumps. Budget your own
+own drop, from the bump pads to the cells, is 9.38 mV (1.34%) on VDD and 8.59
+mV (1.23%) on VSS, 45% and 41% of the limit. That leaves 11.62 mV on VDD and
+12.41 mV on VSS for the package and the grid above the bumps. Budget your own
 drop against these figures, because the drops of the levels add.
 
-The worst drop of both rails and both workloads lies at the clock buffer of
-lane 1's list SRAM (85.0, 166.1 um), under the north edge, where the strip
-above the top bump row (y = 125 um) is fed from below only. The sustained
+The worst drop of VDD in both workloads, and of VSS in the sustained
+workload, lies at the clock buffer of lane 1's list SRAM (85.0, 166.1 um),
+under the north edge, where the strip above the top bump row (y = 125 um) is
+fed from below only. The virus's worst VSS drop lies at a cell near the
+block's centre (84.6, 73.4 um). The sustained
 drop is lower than the virus drop, and per milliwatt the two differ by about
 6%. Note that sign-off counts every SRAM at
 its full access power, although the sustained workload enables them on 75%
@@ -849,13 +863,13 @@ by up to about 4.2 mW.
    :width: 400
    :alt: Static drop of the virus workload
 
-   Static drop of the virus workload (run ``signoff_clean_1_2``).
+   Static drop of the virus workload (run ``release_1_3``, revision 1).
 
 .. figure:: ir_sustained.png
    :width: 400
    :alt: Static drop of the sustained workload
 
-   Static drop of the sustained workload (run ``signoff_clean_1_2``).
+   Static drop of the sustained workload (run ``release_1_3``, revision 1).
 
 Estimates and gaps
 ------------------
@@ -869,8 +883,8 @@ The following figures rest on estimates:
 - The SRAM power counts a stated access power of 3.0 mW for each list SRAM
   and 1.8 mW for each state SRAM at full access rate, 19.2 mW for the eight.
   The power that the SRAMs' Liberty gives comes on top of it, which is why
-  the virus figure reaches 38.7 mW in run ``signoff_clean_1_2``, so the SRAM power and the drop near the
-  SRAMs are likely counted high.
+  the virus figure reaches 38.7 mW in run ``release_1_3``, so the SRAM power
+  and the drop near the SRAMs are likely counted high.
 - Activity comes from simulation without cell delays, so glitch power is left
   out.
 
