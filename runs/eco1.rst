@@ -77,6 +77,14 @@ found no violation::
    Route: 0 violations left
    Route: 0 violations in the final check
 
+.. figure:: ../doc/eco1_change.png
+   :width: 400
+   :alt: Revision 1's rerouted nets over the south-west corner
+
+   The 97 rerouted nets (highlighted) over the placed cells of the
+   south-west corner, with an SRAM column above, drawn by ``make
+   eco-picture`` from revision 1's final DEF in run ``release_1_3``.
+
 The changed nets' wiring uses M1 (pin access) to M5 and V1 to V4, with
 487, 557, 324 and 268 vias on V1 to V4. So the masks that change are M1 to
 M5 and V1 to V4, nine in all, and the base layers, V5 to M9 and every cell

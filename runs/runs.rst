@@ -198,3 +198,55 @@ Each run's record stands beside this table.
      - 0
      - 0
      - 18,519
+   * - ``signoff_spares``
+     - GDS and views of the base with 56 spare clusters at commit 16b1249,
+       whole sign-off with ``--record`` (SIGNOFF PASS, 29 passed)
+     - +44.1
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 18,550
+   * - ``eco1_frozen``
+     - revision 1's first layout, frozen check alone: V5 and M6 changed on
+       two tap nets routed on M6, so taps are now taken only from nets
+       routed at or below M5
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - ``eco1_attempts``
+     - three whole runs of revision 1's configuration, stopped on their
+       first failure: an undriven spare input (a spare flop left
+       unconnected), the base's bench on the patched RTL (a stale patched
+       copy), and two registers different from the patched netlist (data
+       byte 0 at frame position 7)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``signoff_eco1``
+     - revision 1 at commit 7ad37c4 on the base of ``signoff_spares``, whole
+       sign-off with ``--record`` (SIGNOFF PASS, 30 passed, no cell added,
+       removed, moved or resized, 97 nets rerouted)
+     - +44.1
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 18,550
+   * - ``release_1_3``
+     - ``make signoff SIGNOFF_OPTIONS=--release`` from a clean checkout of
+       commit 67c993a: both revisions rebuilt, each signed off with
+       ``--release`` (SIGNOFF PASS, 30 and 31 passed), its sustained
+       workload and the project's checks
+     - +44.1
+     - 0
+     - +9.5 (FF), +9.4 (FF) for revision 1
+     - 0
+     - 0
+     - 18,550
