@@ -65,6 +65,27 @@ def read_def(path):
     return components, nets, pin_net, net_layers
 
 
+def read_chains(path):
+    """Flop order of each scan chain, with each chain's header line."""
+    chains, heads, current = {}, {}, None
+    for line in open(path):
+        if line.startswith("chain "):
+            words = line.split()
+            if len(words) != 6 or words[2] != "clock" or words[4] != "length":
+                sys.exit(f"map: unparsed chain line: {line.strip()}")
+            current = int(words[1])
+            chains[current] = []
+            heads[current] = line.strip()
+        elif line.strip():
+            if current is None:
+                sys.exit(f"map: flop before any chain line: {line.strip()}")
+            chains[current].append(unescape(line.strip()))
+    for index, order in chains.items():
+        if len(order) != int(heads[index].split()[5]):
+            sys.exit(f"map: chain {index} lists {len(order)} flops, its header says {heads[index].split()[5]}")
+    return chains, heads
+
+
 def read_cones(path):
     """Gates of the cones' netlist, with each pin's net."""
     text = open(path).read()
@@ -89,6 +110,8 @@ def main():
     parser.add_argument("--edits")
     parser.add_argument("--nets")
     parser.add_argument("--report")
+    parser.add_argument("--chains", help="scan chain order of the layout that the change starts from")
+    parser.add_argument("--chains-out", help="scan chain order after the splices")
     args = parser.parse_args()
 
     components, nets, pin_net, net_layers = read_def(args.def_file)
@@ -114,6 +137,28 @@ def main():
             sys.exit(f"map: {len(found)} instances start with {prefix}")
         return found[0]
 
+    def flop_on(net):
+        found = [inst for inst, pin in nets.get(net, [])
+                 if pin == "D" and components.get(inst, ("",))[0].startswith("SDFH")]
+        if len(found) != 1:
+            sys.exit(f"map: {len(found)} scan flops have D on {net}")
+        return found[0]
+
+    def instance(spec):
+        """A base instance by name prefix, a new register's spare by handle, or an earlier spare by its D net."""
+        if spec.startswith("@"):
+            return flops[spec[1:]]["spare"]
+        if spec.startswith("d:"):
+            return flop_on(spec[2:])
+        if spec.startswith("driver:"):
+            target, term = spec[len("driver:"):].rsplit("/", 1)
+            net = pin_net.get((instance(target), term))
+            found = [inst for inst, pin in nets.get(net, []) if pin in OUTPUT_PINS and inst != "PIN"]
+            if len(found) != 1:
+                sys.exit(f"map: {len(found)} drivers on {target}/{term}")
+            return found[0]
+        return find_instance(spec)
+
     # Free spares: every input still on its cluster's tie net
     instance_pins = defaultdict(list)
     for inst, pin in pin_net:
@@ -132,15 +177,30 @@ def main():
     # Read the cone pins' sources
     flops = {}
     sources = {}
-    drives = {}
+    splices = []
+    rejoins = []
+    joins = []
+    moves = []
     for line in open(args.taps):
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
-        if words[0] == "flop":
+        if words[0] == "splice":
+            _, register, flop, chain = words
+            splices.append({"register": register, "flop": flop, "chain": int(chain)})
+        elif words[0] == "rejoin":
+            _, inst, term, source = words
+            rejoins.append((inst, term, source))
+        elif words[0] == "join":
+            _, inst, term, source = words
+            joins.append((inst, term, source))
+        elif words[0] == "moveloads":
+            _, net, source = words
+            moves.append((net, source))
+        elif words[0] == "flop":
             _, handle, register, clock, near = words
             flops[handle] = {"register": register, "clock": clock, "near": find_instance(near)}
-        elif words[1] in ("port", "port_n", "or", "pin", "drive"):
+        elif words[1] in ("port", "port_n", "or", "pin", "drive", "net", "tie"):
             sources[words[0]] = words[1:]
         else:
             sys.exit(f"map: unparsed tap line: {line.strip()}")
@@ -187,13 +247,29 @@ def main():
         kind, *rest = sources[pin]
         if kind == "pin":
             inst, term = rest
-            inst = flops[inst[1:]]["spare"] if inst.startswith("@") else find_instance(inst)
+            inst = instance(inst)
             if term == "QN" and inst in [flop["spare"] for flop in flops.values()]:
                 return new_name(args.prefix, pin), location(inst)
             net = pin_net.get((inst, term))
             if net is None:
                 sys.exit(f"map: {inst}/{term} is on no net")
             return net, location(inst)
+        if kind == "net":
+            net = rest[0]
+            if net not in nets:
+                sys.exit(f"map: no net {net}")
+            drivers = [inst for inst, term in nets[net] if term in OUTPUT_PINS and inst != "PIN"]
+            if len(drivers) != 1:
+                sys.exit(f"map: {net} has {len(drivers)} drivers")
+            if not routed_low(net):
+                sys.exit(f"map: {net} is routed above M{args.top_layer}")
+            return net, location(drivers[0])
+        if kind == "tie":
+            inst = instance(rest[0])
+            match = SPARE.match(inst)
+            if not match:
+                sys.exit(f"map: {inst} is no spare cell, so it has no cluster tie")
+            return f"spare_{match.group(1)}_{match.group(2)}_tie_low", location(inst)
         if kind in ("port", "port_n"):
             places = {net: place for net, (place, positive) in polarity_tree(rest[0], True).items()
                       if positive == (kind == "port") and routed_low(net) and place is not None}
@@ -228,8 +304,7 @@ def main():
     anchor_all = location(next(iter(flops.values()))["near"]) if flops else None
     for pin, words in sources.items():
         if words[0] == "drive":
-            inst = words[1]
-            inst = flops[inst[1:]]["spare"] if inst.startswith("@") else find_instance(inst)
+            inst = instance(words[1])
             cone_net[pin] = new_name(args.prefix, pin)
             fixed_places[pin].append(location(inst))
             sources[pin] = ["drive", inst, words[2]]
@@ -351,6 +426,112 @@ def main():
         distance = math.dist(location(spare), location(flop["near"]))
         report.append(f"{flop['register']}\t{components[spare][0]}\t{spare}\t{distance:.1f}")
 
+    # Splice spare flops into scan chains of their own clock leaf
+    if splices and not (args.chains and args.chains_out):
+        sys.exit("map: splices need --chains and --chains-out")
+    chains, chain_heads = read_chains(args.chains) if args.chains else ({}, {})
+    used_links = set()
+    for splice in splices:
+        flop_spec = splice["flop"]
+        if flop_spec.startswith("@"):
+            spare = flops[flop_spec[1:]]["spare"]
+            leaf = flops[flop_spec[1:]]["leaf"]
+            output = net_of(next(cone for cone, words in sources.items() if words == ["pin", flop_spec, "QN"]))
+        elif flop_spec.startswith("d:"):
+            spare = flop_on(flop_spec[2:])
+            leaf = pin_net.get((spare, "CLK"))
+            output = pin_net.get((spare, "QN"))
+            if leaf is None or output is None:
+                sys.exit(f"map: {spare} has no clock or no output net")
+        else:
+            sys.exit(f"map: unknown flop {flop_spec} in a splice")
+        order = chains.get(splice["chain"])
+        if not order:
+            sys.exit(f"map: chain {splice['chain']} is not in {args.chains}")
+        place = location(spare)
+        links = []
+        for index in range(len(order) - 1):
+            before, after = order[index], order[index + 1]
+            if (before, after) in used_links:
+                continue
+            if pin_net.get((before, "CLK")) != leaf or pin_net.get((after, "CLK")) != leaf:
+                continue
+            cost = math.dist(location(before), place) + math.dist(location(after), place)
+            links.append((cost, index, before, after))
+        if not links:
+            sys.exit(f"map: chain {splice['chain']} has no link of two flops on {leaf} for {splice['register']}")
+        _, index, before, after = min(links)
+        used_links.add((before, after))
+        link = pin_net.get((after, "SI"))
+        if link is None:
+            sys.exit(f"map: the link from {before} to {after} has no scan input net")
+        # Join the nearest net of the scan enable tree that no higher mask carries
+        enables = {net: where for net, (where, positive) in polarity_tree("scan_en", True).items()
+                   if positive and where is not None and routed_low(net)}
+        if not enables:
+            sys.exit(f"map: scan_en has no buffered net routed at or below M{args.top_layer}")
+        enable = min(enables, key=lambda net: math.dist(enables[net], place))
+        for inst, pin, net in ((spare, "SI", link), (after, "SI", output), (spare, "SE", enable)):
+            old = pin_net.get((inst, pin))
+            if old:
+                changed.add(old)
+            changed.add(net)
+            lines.append(f"eco_connect {{{inst}}} {pin} {{{net}}}")
+        order.insert(index + 1, spare)
+        report.append(f"{splice['register']}\tchain {splice['chain']}\t{spare}\t"
+                      f"{math.dist(location(before), place):.1f}\t{before}\t{after}\t"
+                      f"{math.dist(place, location(after)):.1f}")
+    if args.chains_out:
+        with open(args.chains_out, "w") as file:
+            for index in sorted(chains):
+                file.write(f"{chain_heads[index].rsplit(' ', 1)[0]} {len(chains[index])}\n")
+                for name in chains[index]:
+                    file.write("  " + re.sub(r"([\[\]])", r"\\\1", name) + "\n")
+
+    # Turn a base gate into an inverter of a tapped net by joining its other inputs to that net
+    for inst_spec, term, source in rejoins:
+        target = instance(inst_spec)
+        net = pin_net.get((target, term))
+        drivers = [inst for inst, pin in nets.get(net, []) if pin == "Y"]
+        if len(drivers) != 1 or not components[drivers[0]][0].startswith(("NAND2", "NOR2")):
+            sys.exit(f"map: {target}/{term} is not driven by one NAND2 or NOR2")
+        gate = drivers[0]
+        joined = cone_net.get(source)
+        if not isinstance(joined, str):
+            sys.exit(f"map: {source} is no tapped net")
+        inputs = {pin: pin_net.get((gate, pin)) for pin in ("A", "B")}
+        if joined not in inputs.values():
+            sys.exit(f"map: {gate} does not read {source} ({joined})")
+        for pin, old in inputs.items():
+            if old != joined:
+                changed.update((old, joined))
+                lines.append(f"eco_connect {{{gate}}} {pin} {{{joined}}}")
+                report.append(f"{inst_spec}/{term}\t{components[gate][0]}\t{gate}\t0.0")
+
+    # Connect pins straight to a tapped net or a cone output
+    for inst_spec, term, source in joins:
+        target = instance(inst_spec)
+        net = net_of(source)
+        if not isinstance(net, str):
+            sys.exit(f"map: {source} is a port tap, which a join cannot take")
+        old = pin_net.get((target, term))
+        if old:
+            changed.add(old)
+        changed.add(net)
+        lines.append(f"eco_connect {{{target}}} {term} {{{net}}}")
+        report.append(f"{inst_spec}/{term}\t{components[target][0]}\t{target}\t0.0")
+
+    # Move every load of a base net onto a cone output
+    for net, source in moves:
+        loads = [(inst, term) for inst, term in nets.get(net, []) if inst != "PIN" and term not in OUTPUT_PINS]
+        if not loads:
+            sys.exit(f"map: {net} has no loads to move")
+        target_net = net_of(source)
+        changed.update((net, target_net))
+        for inst, term in loads:
+            lines.append(f"eco_connect {{{inst}}} {term} {{{target_net}}}")
+            report.append(f"{net}>{source}\t{components[inst][0]}\t{inst}/{term}\t0.0")
+
     for pin, words in sources.items():
         if words[0] != "drive":
             continue
@@ -372,7 +553,8 @@ def main():
         file.write("\n".join(sorted(changed)) + "\n")
     with open(args.report, "w") as file:
         file.write("\n".join(report) + "\n")
-    print(f"map: {len(gates)} gates and {len(flops)} flops placed on spares, {len(changed)} nets change")
+    print(f"map: {len(gates)} gates and {len(flops)} flops placed on spares, {len(splices)} flops spliced into chains, "
+          f"{len(changed)} nets change")
 
 
 if __name__ == "__main__":

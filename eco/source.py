@@ -12,8 +12,8 @@ from pathlib import Path
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", default="design.json")
-    parser.add_argument("--rtl-patch", default="eco/rtl.patch")
-    parser.add_argument("--bench-patch", default="eco/bench.patch")
+    parser.add_argument("--rtl-patch", action="append", help="RTL patch, applied in the order given")
+    parser.add_argument("--bench-patch", action="append", help="testbench patch, applied after the RTL's")
     parser.add_argument("--tests", default="eco/bench_tests.txt")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -30,7 +30,9 @@ def main():
         shutil.copyfile(file, target)
 
     # Apply the patches, stopping on any hunk that does not fit exactly
-    for patch in (args.rtl_patch, args.bench_patch):
+    rtl_patches = args.rtl_patch or ["eco/rtl.patch"]
+    bench_patches = args.bench_patch or ["eco/bench.patch"]
+    for patch in rtl_patches + bench_patches:
         print(f"eco source: applying {patch}")
         result = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "-F0", "-d", str(out), "-i",
                                  str(Path(patch).resolve())], capture_output=True, text=True)

@@ -16,9 +16,13 @@ foreach file [corner_liberty_files $corner] {
 read_db $results_dir/6_final.odb
 read_spef $results_dir/6_final_$corner.spef
 set ::clock_tree_built 1
-read_sdc [file join [file dirname [file normalize $sdc_file]] func.sdc]
+set mode func
+if {[info exists ::env(RING_MODE)] && $::env(RING_MODE) ne ""} {
+  set mode $::env(RING_MODE)
+}
+read_sdc [file join [file dirname [file normalize $sdc_file]] $mode.sdc]
 set_propagated_clock [all_clocks]
-puts "Ring: [file normalize $results_dir/6_final.odb] at $corner"
+puts "Ring: [file normalize $results_dir/6_final.odb] at $corner in $mode"
 
 # Record the worst setup and hold path into each register, and into the ring clock's registers
 set out [open $out_file w]
@@ -37,9 +41,11 @@ proc record {out name to} {
 }
 record $out ring_clk [list -to [get_clocks ring_clk]]
 foreach name $registers {
-  set pins [get_pins -quiet $name/D]
+  # Take a register's D pin, or a pin named in full
+  set pin_name [expr {[string first / $name] >= 0 ? $name : "$name/D"}]
+  set pins [get_pins -quiet $pin_name]
   if {[llength $pins] != 1} {
-    error "register $name has [llength $pins] D pins"
+    error "$pin_name matches [llength $pins] pins"
   }
   record $out $name [list -to $pins]
 }

@@ -1,6 +1,7 @@
 # Scan enable report
 
 SCAN_ENABLE_STAGES ?= $(FLOW_RESULTS)
+SCAN_ENABLE_TREE_LOG ?= $(SCAN_ENABLE_STAGES)/logs/4_1_cts.log
 SCAN_ENABLE_DIR ?= build/scan_enable
 SCAN_ENABLE_CORNERS := SS FF
 SCAN_ENABLE_CASE := tests/cases/scan_enable_held.sdc
@@ -23,7 +24,7 @@ endef
 # Time scan_en in shift at SS and FF, one corner a session, after the bad case
 scan-enable-report: scan-enable-case
 	@mkdir -p $(SCAN_ENABLE_DIR)
-	@grep -h '^Scan enable:' $(SCAN_ENABLE_STAGES)/logs/4_1_cts.log | sed 's/^/scan-enable-report: clock tree stage: /' \
+	@grep -h '^Scan enable:' $(SCAN_ENABLE_TREE_LOG) | sed 's/^/scan-enable-report: clock tree stage: /' \
 		|| { echo "FAIL scan-enable-report: the clock tree log gives no scan enable tree"; exit 1; }
 	@for corner in $(SCAN_ENABLE_CORNERS); do \
 		echo "scan-enable-report: $(SCAN_ENABLE_STAGES)/6_final.odb at $$corner"; \
