@@ -39,6 +39,7 @@ include scripts/reports/ir.mk
 include scripts/reports/ports.mk
 include scripts/reports/scan_enable.mk
 include eco/eco.mk
+include eco/rev2/eco2.mk
 include tools/eco.mk
 endif
 
@@ -96,20 +97,24 @@ model:
 	$(MAKE) -C model/murphi
 
 # Whole sign-off run on the routed design, sign-off's power and ir on the
-# sustained workload, then the project's own checks, on the base and on
-# revision 1, the metal change, side by side
+# sustained workload, then the project's own checks, on the base and on the
+# metal changes, revisions 1 and 2
 #
-# SIGNOFF_OPTIONS passes options such as --release to both whole runs.
+# Two whole runs fit in memory side by side, so revision 2's waits for the
+# base's, and runs beside the base's sustained run and checks.
+# SIGNOFF_OPTIONS passes options such as --release to every whole run.
 SIGNOFF_THREADS ?= 7
 SIGNOFF_OPTIONS ?=
 
-.PHONY: signoff-base signoff-eco
+.PHONY: signoff-base signoff-base-run signoff-eco signoff-eco2 signoff-eco2-run
 
-signoff: gds views eco eco-gds eco-views
-	$(MAKE) -j 2 signoff-base signoff-eco
+signoff: gds views eco eco-gds eco-views eco2 eco2-gds eco2-views
+	$(MAKE) -j 3 signoff-base signoff-eco signoff-eco2
 
-signoff-base:
+signoff-base-run:
 	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) $(SIGNOFF_CONFIG)
+
+signoff-base: signoff-base-run
 	$(MAKE) ir-signoff-sustained
 	$(MAKE) checks
 
@@ -117,6 +122,13 @@ signoff-eco:
 	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) $(ECO_CONFIG)
 	$(MAKE) eco-ir-signoff-sustained
 	$(MAKE) eco-checks
+
+signoff-eco2-run: | signoff-base-run
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) $(ECO2_CONFIG)
+
+signoff-eco2: signoff-eco2-run
+	$(MAKE) eco2-ir-signoff-sustained
+	$(MAKE) eco2-checks
 
 # Small routed picture for the README, from the routed layout picture
 doc/quilotoa_rtx.png: $(FLOW_RESULTS)/$(DESIGN)_routed.png
