@@ -51,3 +51,29 @@ quilotoa_rtx_eco1,setup_slack_ns,0.044092
 quilotoa_rtx_eco1,synth_cells,62645
 quilotoa_rtx_eco1,timed_endpoints,61074
 quilotoa_rtx_eco1,wire_length_um,454345
+quilotoa_rtx_eco2,bench_first_burst_cycles,12
+quilotoa_rtx_eco2,bench_power_window_end_ns,5079.73
+quilotoa_rtx_eco2,bench_power_window_start_ns,963.732
+quilotoa_rtx_eco2,bench_sustained_bursts_per_kcycle,562
+quilotoa_rtx_eco2,bench_sustained_events_per_kcycle,1000
+quilotoa_rtx_eco2,bench_virus_sram_access_pct_list0,100
+quilotoa_rtx_eco2,bench_virus_sram_access_pct_list1,100
+quilotoa_rtx_eco2,bench_virus_sram_access_pct_list2,100
+quilotoa_rtx_eco2,bench_virus_sram_access_pct_list3,100
+quilotoa_rtx_eco2,bench_virus_sram_access_pct_state0,100
+quilotoa_rtx_eco2,bench_virus_sram_access_pct_state1,100
+quilotoa_rtx_eco2,bench_virus_sram_access_pct_state2,100
+quilotoa_rtx_eco2,bench_virus_sram_access_pct_state3,100
+quilotoa_rtx_eco2,cell_area_um2,10123.1
+quilotoa_rtx_eco2,core_area_um2,34103.6
+quilotoa_rtx_eco2,die_area_um2,34910.9
+quilotoa_rtx_eco2,excepted_endpoints,1320
+quilotoa_rtx_eco2,exceptions,9
+quilotoa_rtx_eco2,hold_slack_ns,0.009449
+quilotoa_rtx_eco2,max_delays_ns,1.176
+quilotoa_rtx_eco2,period_ns,1.176
+quilotoa_rtx_eco2,power_mw,58.3059
+quilotoa_rtx_eco2,setup_slack_ns,0.044081
+quilotoa_rtx_eco2,synth_cells,62807
+quilotoa_rtx_eco2,timed_endpoints,61085
+quilotoa_rtx_eco2,wire_length_um,455068
