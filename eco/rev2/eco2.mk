@@ -70,6 +70,10 @@ $(ECO2_DIR)/spare_masters.txt: $(ECO_DIR)/6_final.def FORCE
 	@python3 eco/map_spares.py --def $< --list-masters > $@.new || { rm -f $@.new; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The clock tree stage writes the base's chain order beside its database
+$(FLOW_RESULTS)/4_1_scan_chains.txt: $(FLOW_RESULTS)/4_1_cts.odb
+	@test -f $@ || { echo "the clock tree stage left no $@"; exit 1; }
+
 # Map the cones onto the nearest free spares and splice the new registers into chain 15
 $(ECO2_DIR)/map.inputs: $(ECO2_DIR)/cones.v $(ECO_DIR)/6_final.def $(ECO_DIR)/4_1_scan_chains.txt FORCE
 	$(call content_stamp,$(ECO2_DIR)/cones.v $(ECO_DIR)/6_final.def $(ECO_DIR)/4_1_scan_chains.txt $(ECO2_TAPS) eco/map_spares.py)
