@@ -15,8 +15,16 @@ revision 1 change (REV and STATUS bit 2) before its patch was final, from the
 specification and the change alone. It worked a drop and a STATUS read in one
 ring cycle, a ring reset during a core reset, a drop with no access pending,
 each reset alone in mid-traffic and the first access after each reset, and
-found those sound once rows 28 and 29 were fixed. Their outcomes are in the
-interface description (Register ring, Where requests meet).
+found those sound once rows 28 and 29 were fixed. Rows 34 to 37 come from a
+review of the revision 2 change (the status race and the snapshot in a core
+reset) before its patch was final, again from the specification and the
+change alone. It worked a core reset arriving on each ``ring_clk`` edge of a
+write's status byte and last byte, a reset that reaches the ring node's
+registers on different edges, a snapshot's acknowledge on each clearing edge
+of the handshake resets, a drop beside a STATUS read, a ring reset during a
+core reset, each reset alone in mid-traffic and the first access after each
+reset. The outcomes of both revisions are in the interface description
+(Register ring, Resets, Where requests meet).
 
 The bench runs named in the last column are those of the top-level testbench
 (``+test=NAME``). The self-test of the reference model is
@@ -266,25 +274,33 @@ The bench runs named in the last column are those of the top-level testbench
        synchronously. Near a ``ring_clk`` edge the handshake registers and a
        flag set from the reset itself can take it on different edges, and
        the drop is missed. The status byte and the ``status`` register can
-       also take different ready values on that edge.
+       also take different ready values on that edge, so a write is answered
+       done and never launched, with bit 2 clear.
      - Serious
-     - The flag reads no reset (row 28's form). A STATUS read returns a drop
-       found in its own cycle and its clear wins, so every drop is reported
-       by exactly one read. The status byte's race is left open: revision 0
-       has it too, and the fix puts a register into the ready term of every
-       status decision, about 30 more spare gates.
-     - Not reachable in zero-delay simulation. The register form is covered
-       by row 28's cases. Open item in the README
+     - Revision 1: the flag reads no reset (row 28's form), and a STATUS
+       read returns a drop found in its own cycle, so every drop is reported
+       by exactly one read. Revision 2: every status decision and STATUS
+       bit 0 read one register, ``core_ready_last``, so the status byte and
+       the ``status`` register agree on every edge. In metal, a spare flop
+       takes the base's ready net and its inverted output takes over that
+       net's two loads (one flop, one inverter).
+     - ``make eco2-race-case``: revision 2's bench with the race model
+       (the status register's cone sees the reset one edge before the
+       byte's) fails revision 1 and passes revision 2
    * - 30
      - A core reset whose clearing edge meets a snapshot's acknowledge. The
        snapshot register reloads during reset, because its clock gate opens
        in reset, so COUNT0 to COUNT7 can take counts from during the reset,
        and no drop is flagged.
      - Medium
-     - No fix in revision 1. The fix (the snapshot gate kept shut in reset)
-       is in the core, outside the ring change. The interface tells you to
-       take the snapshot again after a core reset. Open item in the README.
-     - test=core_reset of revision 1 checks that the flag stays clear
+     - Revision 2 keeps the core's snapshot gate shut in reset (its enable
+       is ``snap_take`` alone), so the snapshot register keeps the counts
+       taken before the reset and the copy is complete and true. The review
+       found that bit 2 is not needed for this. In metal the gate's NAND2
+       takes ``snap_take``'s inverted net on both inputs (no spare).
+     - test=core_reset of revision 2: the reset clears 1 to 4 edges after
+       the last byte of a SNAP, then COUNT0 to COUNT7 against the snapshot
+       before the reset (revision 1 reads 0 in COUNT3 and COUNT7)
    * - 31
      - An access A is dropped, and access B completes before STATUS is
        read. The read shows bit 2 set, and software cannot tell which access
@@ -309,3 +325,54 @@ The bench runs named in the last column are those of the top-level testbench
        Eight kept tie cells would cost eight gates now for a value that
        changes once a revision.
      - test=ring of revision 1, REV read
+   * - 34
+     - A short core reset (``rst_n`` low for a few core cycles) that the
+       ring end sees between a CMD_EXEC or SNAP write's status byte and its
+       last byte, and that is released before the last byte. The write is
+       answered done, launched into a core that is clearing its slots, and
+       bit 2 stays clear. A SNAP then copies counts read during the sweep.
+       Revision 1 has this when the reset arrives on the three edges after
+       the status byte, and revision 2's registered ready adds the status
+       byte's own edge.
+     - Serious
+     - Revision 2 launches only into a core that was ready at the last
+       edge (``core_ready_last``), and the withheld launch stays expected,
+       so it is flagged as a drop. In metal a spare gate takes the request
+       toggle's launch term with the ready (two spare gates), and the
+       ``snap_outstanding`` next state is rebuilt from taps with the ready
+       (five spare gates).
+     - test=core_reset of revision 2, a reset of 2 and of 40 core cycles
+       seen at each edge from the status byte to the last byte
+   * - 35
+     - The node is idle after an odd number of core accesses, so both
+       toggles are 1. A core reset reaches ``request_toggle`` one edge before
+       ``acknowledge_seen``. Bit 1 then reads set for one edge, the access is
+       taken as expected, and bit 2 is set with nothing in flight.
+     - Low
+     - Revision 2 holds the expectation only from a launch on (expected at
+       the last edge as well as pending). Every real access enters through
+       its launch, so a split reset still flags a real drop. Two spare gates
+       on revision 1's expectation cone.
+     - test=core_reset of revision 2 with the race model (``make
+       eco2-race-case``), each of the three registers late by one edge
+   * - 36
+     - Revision 1's two registers sit on spare flops that are on no scan
+       chain, and revision 2 adds a third on the ready term of every status
+       decision. Scan test reaches none of them, and the status logic loses
+       coverage.
+     - Low
+     - Revision 2 splices all three into chain 15 in metal, each between
+       two neighbouring ``ring_clk`` flops of its own clock leaf, with its
+       SE on the nearest ``scan_en`` net routed at or below M5.
+     - ``check-scan-shift`` on revision 2 (chain 15, 426 flops),
+       ``scan-enable-report`` on revision 2
+   * - 37
+     - The interface and the specification still said that the snapshot of
+       row 30 may hold counts from the reset in both revisions, that the
+       clock gate wrapper ORs the reset into every enable, and that REV
+       reads 1. Ready now reaches the status decisions one ``ring_clk``
+       edge later at both ends.
+     - Low
+     - Corrected in the interface description (Revisions, Resets, Where
+       requests meet) and the specification (Register ring, Resets).
+     - Documents

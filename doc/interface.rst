@@ -360,8 +360,8 @@ Addr  Name        Type  Contents
 ====  ==========  ====  ======================================================
 0x00  ID          RO    0x51525458
 0x01  STATUS      RO    bit 0 core ready, bit 1 core access pending,
-                        bit 2 core access dropped (revision 1)
-0x02  REV         RO    bits 7:0 metal revision (revision 1 only)
+                        bit 2 core access dropped (revisions 1 and 2)
+0x02  REV         RO    bits 7:0 metal revision (revisions 1 and 2)
 0x04  CMD_BASE    RW    bits 23:0 base for an open command
 0x05  CMD_NEXT    RW    bits 23:0 next PSN for an open command
 0x06  CMD_EXEC    WO    bits 9:0 slot, bit 16 go-back, bits 25:24 op
@@ -388,10 +388,13 @@ Revisions
 ~~~~~~~~~
 
 Revision 0 is the base layout. Revision 1 is a metal-only change of it that
-adds REV and STATUS bit 2. Read REV to tell them apart: revision 0 answers
-status 3 with the data bytes passed on unchanged, and revision 1 answers
-status 0 with 1 in bits 7:0 and 0 above. A write to REV returns status 3 and
-has no effect. Everything else is the same in both revisions.
+adds REV and STATUS bit 2. Revision 2 is a second metal-only change, laid on
+revision 1, that closes a race in the status decision and keeps snapshots
+taken in a core reset out of COUNT0 to COUNT7. Read REV to tell them apart:
+revision 0 answers status 3 with the data bytes passed on unchanged, and
+revisions 1 and 2 answer status 0 with their number in bits 7:0 and 0 above.
+A write to REV returns status 3 and has no effect. The revisions differ only
+where this section and Resets say so.
 
 In revision 1, STATUS bit 2 (DROPPED) tells you that a reset of the core
 dropped a core access. The node sets it when an access that was due to stay
@@ -408,6 +411,33 @@ Bit 2 reports any core access dropped since the last STATUS read, not only
 the last one. Poll STATUS until bit 1 is clear after each core access, and
 read bit 2 in that same read: clear means the access completed, set means it
 was dropped and must be repeated once the core is ready again.
+
+Revision 2 changes three things. First, the node registers the core's ready
+as the ring sees it, and every status decision and STATUS bit 0 read that
+register, so ready reaches them one ``ring_clk`` edge later than in
+revisions 0 and 1, at both ends of a reset. In the earlier revisions the
+synchronized core reset entered the decision directly, so on the edge at
+which it arrived the status byte could say done while the node's own copy of
+the status said not ready: the write was then never launched and bit 2 stayed
+clear. Second, a CMD_EXEC or SNAP write launches at its last byte only if the
+core was ready at the edge before. A write whose status byte was 0 but whose
+core went out of ready before the last byte (a short core reset that ended in
+between, for example) is not launched, and bit 2 is set as for a drop, so
+software never reads such a write as complete. Third, an access counts as
+expected to stay pending only from its launch on, so a core reset that
+reaches the two toggles of an idle handshake on different edges sets no bit.
+
+============================================  ===========================  ===========================
+Case                                          Revision 1                   Revision 2
+============================================  ===========================  ===========================
+Core reset arrives on the status byte's edge  Byte 0 and never launched,   Byte and launch agree: not
+                                              bit 2 clear (race)           ready, or done and bit 2 set
+Short core reset between status byte and      Launched into the clearing   Not launched, bit 2 set
+last byte, ended before the last byte         core, bit 2 clear
+Idle node, core reset splits the toggles      Bit 2 set with nothing lost  Bit 2 clear
+First access after a core reset ends          Status 0 from the edge after Status 1 one edge longer
+                                              ready returns
+============================================  ===========================  ===========================
 
 Counters
 ~~~~~~~~
@@ -454,28 +484,39 @@ as they are, and clears the ring's own registers. A reset of the core alone
 leaves CMD_BASE, CMD_NEXT and the last snapshot in the ring, and core
 accesses return status 1 until the core's sweep ends.
 
-In revision 1 a reset of the core alone sets STATUS bit 2 when it drops an
-access, and a reset of the core with no access pending leaves the bit as it
-is. A ring reset clears the bit, also when it meets a drop or a reset of the
+In revisions 1 and 2 a reset of the core alone sets STATUS bit 2 when it
+drops an access, and a reset of the core with no access pending leaves the
+bit as it is (in revision 1, only if the reset reaches both toggles on one
+edge). A ring reset clears the bit, also when it meets a drop or a reset of the
 core, and does not report the access that it cuts. That access may or may not
 have taken effect in the core, so repeat it after a ring reset, writing
 CMD_BASE and CMD_NEXT again first.
 
 A snapshot whose acknowledge reaches the ring on the edge at which a core
-reset clears the handshake is taken as complete, in both revisions, but its
-counters may have been read during the reset. Take the snapshot again after
-a core reset.
+reset clears the handshake is taken as complete. In revisions 0 and 1 its
+counters may have been read during the reset, because the core's snapshot
+register reloads while the core is in reset, so take the snapshot again after
+a core reset. Revision 2 keeps that register shut in reset, so the copy holds
+the counts taken at the SNAP, before the reset. In revision 2 the snapshot
+register is unknown after power-up until the first SNAP completes, and COUNT0
+to COUNT7 read 0 until then, as the ring reset leaves them.
 
 Where requests meet
 -------------------
 
 The order of outcomes where two requests meet on one resource:
 
-- A drop and a STATUS read in the same ``ring_clk`` cycle (revision 1): the
-  read returns bit 2 set and clears it, so the drop is reported once. A drop
-  found one cycle after the read's data byte 0 sets the bit for the next read.
-- A ring reset and a drop (revision 1): the ring reset wins, and bit 2 is
-  clear after it, whichever reset is released first.
+- A drop and a STATUS read in the same ``ring_clk`` cycle (revisions 1 and 2):
+  the read returns bit 2 set and clears it, so the drop is reported once. A
+  drop found one cycle after the read's data byte 0 sets the bit for the next
+  read.
+- A ring reset and a drop (revisions 1 and 2): the ring reset wins, and bit 2
+  is clear after it, whichever reset is released first.
+- A core reset and a write's status byte on one ``ring_clk`` edge (revision
+  2): the byte and the launch take the registered ready, so the write is
+  answered 1, or answered 0 and then either completes or sets bit 2.
+- A snapshot's acknowledge and a core reset's clearing edge (revision 2): the
+  copy is taken and holds the counts from before the reset.
 - Back-to-back records of one stream on one slot are applied in acceptance
   order. The second sees the first's result.
 - A drain and a record on one slot are applied in the order they were issued.

@@ -265,6 +265,15 @@ STATUS read returns the flag together with a drop found in its own cycle, and
 clears the flag at the edge that takes data byte 0. A ring reset clears it.
 The interface description gives the outcomes.
 
+Revision 2, a second metal-only change on revision 1, registers the core's
+ready as the ring sees it (``core_ready_last``) and takes every status
+decision and STATUS bit 0 from that register, so the status byte and the
+node's ``status`` register can no longer take different ready values on the
+edge at which a core reset arrives. A CMD_EXEC or SNAP write launches only if
+that register is set at its last byte, and a withheld launch is flagged as a
+drop. An access counts as expected only from its launch on. The core's
+snapshot gate stays shut in reset. REV reads 2.
+
 Limits and error cases
 ----------------------
 
@@ -402,7 +411,9 @@ edge more for the synchronizer on silicon.
 
 Clock gates are the kit's ICG cells behind the clock-gate wrapper. The wrapper
 ORs the synchronized reset into the enable, so a gated register that has a
-reset still sees it.
+reset still sees it. Revision 2 keeps the core's snapshot gate shut in reset
+instead, because the snapshot register has no reset and must keep the counts
+of a SNAP that a core reset overtakes.
 
 Memories
 --------
@@ -1000,6 +1011,34 @@ their places, the pins, the outline and every layer from V5 up, and lets the
 ring clock's tree gain the two spare flops as sinks. The change's record
 (``runs/eco1.rst``) gives the mapping and the figures.
 
+Revision 2 is a change on a change. It starts from revision 1's final
+database and scan chain order, and revision 1's spares count as taken. Its
+first form rebuilt the changed decisions whole from register outputs (70
+gates), and the mapping had to reach clusters up to 71 um away, because
+revision 1 had used the NAND2 and NOR2 spares around the ring node. The
+register outputs that gained far loads and the x1 spares that drove long wires
+then broke the slew limit at SS (12 pins, up to 0.50 ns against 0.32). The
+change was therefore made where the old logic already forms the terms: the
+base's ``core_ready_ring`` net feeds the new register, whose inverted output
+takes over that net's two loads, one NAND2 gates the request toggle's launch
+term, revision 1's REV term moves from data bit 0 to bit 1, and the snapshot
+gate's NAND2 becomes an inverter of ``snap_take``. Revision 2 takes 12 gates
+and one flop and changes 43 nets. A net routed above the top layer can be
+neither tapped nor given or relieved of a load, because its reroute would
+change a higher mask, so the ``snap_outstanding`` next state is rebuilt from
+lower nets rather than from ``launch_snap``. Taps of this kind name nets as
+synthesis named them in the frozen database, so they hold for that database
+alone.
+
+A spare flop joins a scan chain in metal between two consecutive flops of its
+chain that share its clock leaf. The link's net moves from the second flop's
+SI to the spare's SI, the spare's QN drives the second flop's SI, and its SE
+joins the nearest ``scan_en`` net routed at or below M5. Each splice adds one
+inversion, so an odd number of splices turns a chain's polarity over. Chain
+15 went from 423 to 426 flops in revision 2, and its output from inverted to
+true. The new links must meet hold at FF in shift. Revision 2's six links met
+it by 36.6 ps or more without a delay cell.
+
 To make the next metal-only change:
 
 #. Write the RTL change as a patch on the frozen RTL (``eco/`` holds
@@ -1013,12 +1052,20 @@ To make the next metal-only change:
    their ports are inverted. Keep each cone small: every gate needs a free
    spare of its master nearby, and a cluster holds three NAND2, three
    inverters and two NOR2 of the common kinds.
-#. Make a new folder and configuration for the revision (the change's
-   targets and ``ECO_DIR`` name revision 1 in ``eco/eco.mk``), starting from
+#. Make a new folder and configuration for the revision (as ``eco/rev2/``
+   with ``eco2.mk`` and ``signoff/quilotoa_rtx_eco2.toml``), starting from
    the last released database, whose final DEF is the ``start`` of the
-   frozen table. A second change on top of revision 1 starts from revision
-   1's final DEF and finds its used spares taken, because their inputs no
-   longer sit on the tie net.
+   frozen table. A change on top of revision 2 starts from revision 2's
+   final DEF and chain order, and finds the used spares taken, because their
+   inputs no longer sit on the tie net. List by name, under ``except``, each
+   spare flop that joins a clock tree.
+#. Prefer taps on nets where the old logic already forms a term, and move
+   loads (``moveloads``, ``join``, ``rejoin`` in ``eco/rev2/taps.tsv``)
+   rather than rebuilding a decision from register outputs. Count the free
+   spares of each master within about 40 um before writing the cones: the
+   clusters around logic that changed once run short of NAND2 and NOR2.
+#. Splice each new register into the scan chain of its clock (``splice``),
+   and give the chain's new length and polarity to the integration notes.
 #. Run ``make eco``. The mapping stops when a master has no free spare left,
    when a tap is routed above the top layer, or when a changed net cannot be
    routed clean. Read ``spares_used.tsv`` for the distance of each spare
@@ -1027,7 +1074,7 @@ To make the next metal-only change:
    mapped into the path in the same way, never with a new cell. Each cluster
    holds two HB1xp67 delay cells and two BUFx2.
 #. Run the change's sign-off configuration and its project checks (``make
-   signoff`` runs both revisions). The frozen check must show no cell added,
+   signoff`` runs every revision). The frozen check must show no cell added,
    removed, moved or resized and no change above the top layer, and the
    equivalence checks must prove the changed layout equal to the patched
    RTL.
