@@ -10,20 +10,27 @@ registers over the ring on its south edge. The ports and the record formats
 are given in the Quilotoa-RTX interface, and this guide adds what you need to
 place, feed, clock and test the block in the NIC top level.
 
-You receive release 1.3, revision 1. Revision 0 is the base layout, with 56
+You receive release 1.4, revision 2. Revision 0 is the base layout, with 56
 clusters of spare cells. Revision 1 is a metal-only change of it that adds
-REV and STATUS bit 2 on the register ring (see Register ring). Both were
-built by ``make signoff`` from a clean checkout of commit 67c993a (run
-``release_1_3``), whose whole sign-off runs of both revisions were release
-runs with SIGNOFF PASS. Their routed databases (``6_final.def``, sha256
-724254f0efde for revision 0 and c5a77b89bb89 for revision 1) are those of the
-recorded runs ``signoff_spares`` and ``signoff_eco1``. The figures below were
-measured on revision 1's database in that run and its checks, or by the
-report that they name on the same database. Figures that rest on the SRAMs'
-typical-only views are estimates and are marked so.
+REV and STATUS bit 2 on the register ring. Revision 2 is a second metal-only
+change, laid on revision 1, that registers the core's ready for the ring's
+status decisions, withholds a launch from a core that is not ready, keeps
+the core's snapshot shut during a core reset and makes REV read 2 (see
+Register ring). All three were built by ``make signoff`` from a clean
+checkout of commit 80813bb (run ``release_1_4``), and the whole sign-off run
+of each revision there gave SIGNOFF PASS as a release run. Their routed databases
+(``6_final.def``, sha256 724254f0efde for revision 0, c5a77b89bb89 for
+revision 1 and 1f186630deb2 for revision 2) are those of the recorded runs
+``signoff_spares``, ``signoff_eco1`` and ``signoff_eco2``. The figures below
+were measured on revision 2's database in run ``signoff_eco2``, in the
+project's checks of its development build (``make eco2-checks``), or by the
+report that they name on the same database. Where a figure equals that of
+revision 1 in run ``release_1_3``, the text says so. Figures that rest on the
+SRAMs' typical-only views are estimates and are marked so.
 
-Release 1.3 has the RTL, outline, pin plan, port budgets, bumps, grid and
-constraints of release 1.2 and differs from it as follows:
+Release 1.4 has the RTL, outline, pin plan, port budgets, bumps, grid and
+constraints of release 1.3, and its revisions 0 and 1 are those of release
+1.3. The revisions are built as follows:
 
 - The base layout holds 1,008 spare cells (98.8 um2) in 56 clusters on a
   21 um grid. Their inputs are tied low and their outputs open, and their
@@ -32,9 +39,18 @@ constraints of release 1.2 and differs from it as follows:
   only M1 to M5 and V1 to V4. Its cells, their places, the pins, the
   abstract's outline and every layer from V5 up are those of revision 0.
   The two spare flops join the ``ring_clk`` tree at existing leaves.
+- Revision 2 uses 12 more spare gates, from 5 clusters, and one more spare
+  flop (``spare_00_01_flop_0``, which holds ``core_ready_last``). It reroutes
+  43 nets, whose wires change only M1 to M5 and V1 to V4. Its cells, their
+  places, the pins, the abstract's outline and every layer from V5 up are
+  those of revision 1. The new flop joins the ``ring_clk`` tree at the
+  existing leaf ``clknet_leaf_13_ring_clk``, and revision 2 splices the
+  three spare flops of revisions 1 and 2 into scan chain 15 (see Scan and
+  test).
 
 Releases 1.0 (commit 2a4ab5f), 1.1 (commit ae94bf8) and 1.2 (commit
-f6eb9a0) can still be rebuilt from their commits.
+f6eb9a0) can still be rebuilt from their commits. Release 1.3 is commit
+67c993a (run ``release_1_3``).
 
 Outline
 -------
@@ -258,13 +274,15 @@ figures below are measured from the clock pin, without the analysis derates.
 
 The limits are 350 ps of insertion delay and 80 ps of skew at each corner, and
 59 ps (5% of the period) between a port register and the mean. The
-``check-clock`` figures come from ``make eco-checks`` on revision 1's
-database in run ``release_1_3``. That run's sign-off report gives a mean
-clock arrival of 233.7 ps at SS, 175.8 ps at TT and 143.4 ps at FF, and port
+``check-clock`` figures of the table come from ``make eco2-checks`` on
+revision 2's database, and each equals that of revision 1 in run
+``release_1_3``. The sign-off report of run ``signoff_eco2`` gives a mean
+clock arrival of 233.7 ps at SS, 175.8 ps at TT and 143.5 ps at FF, and port
 registers in ``func`` at most 12.4 ps from it. The sign-off extracts the
 routed database again with different settings and counts a different set of
-port registers, so its means lie up to 7.4 ps below the check's. The check's figures are taken on the SPEF that you receive, and
-are the ones your timing at the top will reproduce.
+port registers, so its means lie up to 7.4 ps below the check's. The check's
+figures are taken on the SPEF that you receive, and are the ones your timing
+at the top will reproduce.
 
 The port registers of each interface, and the mean of their clock arrival,
 are:
@@ -281,13 +299,13 @@ are:
    * - NACK records
      - 197
      - 239.5 (236.6 to 240.9) ps
-     - 178.4 (175.3 to 180.8) ps
-     - 144.8 (141.3 to 147.3) ps
+     - 178.5 (175.3 to 180.9) ps
+     - 144.8 (141.4 to 147.4) ps
    * - Trim notices
      - 101
-     - 236.4 (231.4 to 242.2) ps
-     - 177.4 (174.1 to 180.9) ps
-     - 144.8 (141.4 to 147.3) ps
+     - 236.4 (231.4 to 242.3) ps
+     - 177.4 (174.2 to 180.9) ps
+     - 144.8 (141.4 to 147.4) ps
    * - Bursts
      - 66
      - 235.3 (228.1 to 242.1) ps
@@ -300,9 +318,9 @@ are:
      - 145.3 (140.4 to 149.2) ps
    * - Register ring (``ring_clk``)
      - 103
-     - 151.0 (149.1 to 155.4) ps
-     - 111.5 (110.5 to 114.7) ps
-     - 88.8 (88.3 to 91.2) ps
+     - 151.2 (149.2 to 155.5) ps
+     - 111.6 (110.5 to 114.8) ps
+     - 88.9 (88.3 to 91.3) ps
 
 The four core interfaces hold the 414 port registers of ``check-clock``
 between them, and no register serves two interfaces.
@@ -319,14 +337,17 @@ ports reach (``get_fanout -endpoints_only -only_cells``) and those that
 drive the output ports (``get_fanin -startpoints_only -only_cells``), leaves
 out clock gates, and averages ``arrival_max_rise`` over their clock pins.
 The table comes from ``make port-clock`` with ``PORT_STAGES`` set to
-revision 1's build folder (``build/quilotoa_rtx_eco1``). The ring's 103 port
-registers include the two spare flops that revision 1 clocks, because they
-read ``ring_in_valid``.
+revision 2's build folder (``build/quilotoa_rtx_eco2``). The figures of the
+four core interfaces differ from those of revision 1 by 0.1 ps at most. The
+ring's 103 port registers include the two spare flops that revision 1
+clocks, because they read ``ring_in_valid``. Revision 2's spare flop reads
+no ring input and drives no ring output, so it is not a port register.
 
-The ring clock's tree is small: 429 sinks, two of them revision 1's spare
-flops, 155.4 ps of insertion delay at SS (114.6 ps at TT, 91.8 ps at FF) and
-6.6 ps of skew at SS (4.4 ps at TT, 3.7 ps at FF), from ``check-clock``. Its
-mean arrival is 150.1 ps at SS, 111.7 ps at TT and 90.0 ps at FF.
+The ring clock's tree is small: 430 sinks, three of them the spare flops of
+revisions 1 and 2, 155.5 ps of insertion delay at SS (114.8 ps at TT,
+91.8 ps at FF) and 6.8 ps of skew at SS (4.5 ps at TT, 3.7 ps at FF), from
+``check-clock``. Its mean arrival is 150.2 ps at SS, 111.7 ps at TT and
+90.1 ps at FF.
 
 The timing models carry the insertion delay of both clocks as clock tree path
 tables, indexed by the slew at the clock pin, so your timing at the top sees
@@ -370,7 +391,8 @@ at least two cycles of the clock of its domain.
      - Taken as usual
    * - ``ring_out_valid``, ``ring_out_data``
      - Frames keep passing, and core accesses return status 1 (core not
-       ready) until the sweep ends
+       ready) until the sweep ends, in revision 2 for one ``ring_clk`` edge
+       longer
      - Low and 0 from the first ``ring_clk`` edge
    * - ``ring_in_*``
      - Taken as usual
@@ -395,8 +417,9 @@ the release runs as follows.
        lane then clears its 256 rows, and ``nack_ready`` and ``trim_ready``
        rise together. The bench measured 260 ``clk`` cycles from the rise of
        ``rst_n`` to the rise of both readies, in each of the 16 core resets
-       of the twelve bench runs of ``signoff_pins``. The ring sees the end of the sweep as
-       STATUS bit 0.
+       of the twelve bench runs of ``signoff_pins``. The ring sees the end of
+       the sweep as STATUS bit 0, in revision 2 one ``ring_clk`` edge later
+       (see Register ring).
    * - Ring (``ring_rst_n``)
      - The node takes its first byte at the third rising edge of
        ``ring_clk`` when the pin rises a setup time ahead of an edge. Allow
@@ -440,12 +463,28 @@ The frame, the registers (ID reads 0x51525458) and the counters are
 specified in the Quilotoa-RTX interface (Register ring).
 
 Read REV (0x02) to tell the revisions apart: revision 0 answers status 3,
-and revision 1 answers status 0 with data 1. In revision 1, STATUS bit 2
-tells you that a reset of the core dropped a core access. Read STATUS after
-each core access, once bit 1 is clear: bit 2 clear means the access
-completed, and bit 2 set means that it was dropped and must be repeated.
-The read clears bit 2. After a ring reset, repeat any access that was in
-flight, because a ring reset clears bit 2 without reporting it.
+and revisions 1 and 2 answer status 0 with their number (1 or 2) in data
+byte 0. In both, STATUS bit 2 tells you that a reset of the core dropped a
+core access. Read STATUS after each core access, once bit 1 is clear: bit 2
+clear means the access completed, and bit 2 set means that it was dropped
+and must be repeated. The read clears bit 2. After a ring reset, repeat any
+access that was in flight, because a ring reset clears bit 2 without
+reporting it.
+
+Revision 2 registers the core's ready in the ring node
+(``core_ready_last``), and STATUS bit 0 and every status decision read that
+register. Ready therefore reaches them one ``ring_clk`` edge later than in
+revisions 0 and 1, both when a core reset starts and when its sweep ends,
+and the status byte and the ring node's own status always take the same
+value. A CMD_EXEC or SNAP write is launched at its last byte only if the
+core was ready at the edge before. A write that was answered 0 but whose
+core left ready before its last byte (a short core reset, for example) is
+withheld and reported in bit 2 as a drop, so a write answered 0 either
+completes or sets bit 2. A core reset with no access pending sets no bit.
+A snapshot whose acknowledge meets the clearing edge of a core reset holds
+the counts taken before the reset, whereas revisions 0 and 1 may copy counts
+read during the reset, and such a snapshot must then be taken again. The
+Quilotoa-RTX interface gives every case (Revisions, Resets).
 
 Scan and test
 -------------
@@ -460,13 +499,24 @@ climbs the west half of its band in rows 2.16 um apart and comes down the
 east half. Both ends of a chain therefore lie near the south edge, below its
 scan pair. After the clock tree is built, each chain is ordered again so that
 it takes the flops of one clock-tree leaf in a row, with its flops, head and
-tail unchanged. The lengths and inversions below were traced in revision 1's
-final netlist in run ``release_1_3`` by ``check-scan-shift``, which then
+tail unchanged. The lengths and inversions below were traced in revision 2's
+final netlist by ``check-scan-shift`` (``make eco2-checks``), which then
 shifted a pattern through each chain in simulation without a wrong bit. Some
 links pass through a pair of inverters that the layout added, so a chain
-inverts once for each flop and twice for each pair, and each chain keeps the
-polarity that it had in release 1.1. Revision 1 leaves the chains as the
-base has them.
+inverts once for each flop and twice for each pair. Revision 1 leaves the
+chains as the base has them, and chains 0 to 14 of revision 2 are those of
+revision 1 in run ``release_1_3``, each with the polarity that it had in
+release 1.1.
+
+Revision 2 splices the three spare flops of revisions 1 and 2 into chain 15,
+each between two consecutive flops of its own ``ring_clk`` leaf, with its SE
+on the nearest ``scan_en`` net. Chain 15 therefore grows from 423 to 426
+flops, and its ``scan_out`` is now true against ``scan_in``, where revisions 0
+and 1 deliver it inverted. Your pattern tools must take revision 2's chain
+order from ``build/quilotoa_rtx_eco2/4_1_scan_chains.txt``, because patterns
+written for revision 0 or 1 don't fit chain 15. The three new links have at
+least +36.6 ps of hold slack at FF in ``shift`` (``make eco2-ring-report``,
+on the router's extraction).
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -553,9 +603,9 @@ base has them.
      - true
    * - 15
      - ``ring_clk``
-     - 423
-     - 423
-     - inverted
+     - 426
+     - 426
+     - true
 
 ASAP7's scan flop has only an inverted output, so each stage inverts. A
 chain delivers its input inverted when it holds an odd number of inversions,
@@ -576,15 +626,16 @@ Each scan port is timed against the clock of its chain with 4.0 ns outside
 the block at 10 ns. ``scan_en`` gets the same 4.0 ns, counted from ``clk`` at
 its mean register arrival, with a minimum of 0, so your tester or top-level
 test logic must change it within 4.0 ns of a shift or capture edge and never
-ahead of it. It is timed in ``shift`` to all 11,980 of its loads, the scan
-enables of 11,666 scan flops and the test enables of 314 clock gates, and
-reaches the 428 loads on ``ring_clk`` as an ordinary path at 10 ns, because
-both clocks come from the same tester edge. ``test_mode`` is a constant in
-both modes. The layout built the ``scan_en`` tree for a capture edge at the
-core period, with 368 buffers and 367 inverters in 11 levels and at most 64
-loads a net.
+ahead of it. It is timed in ``shift`` to all 11,983 of its loads, the scan
+enables of 11,669 flops and the test enables of 314 clock gates, and reaches
+the 431 loads on ``ring_clk`` as an ordinary path at 10 ns, because both
+clocks come from the same tester edge. ``test_mode`` is a constant in both
+modes. The layout built the ``scan_en`` tree for a capture edge at the core
+period, with 368 buffers and 367 inverters in 11 levels and at most 64 loads
+a net. Revision 2 connects its three spliced flops to nets of that tree and
+adds no buffer.
 
-.. list-table:: ``scan_en`` in ``shift`` on revision 1's database
+.. list-table:: ``scan_en`` in ``shift`` on revision 2's database
    :header-rows: 1
    :widths: 52 24 24
 
@@ -592,11 +643,11 @@ loads a net.
      - SS
      - FF
    * - Worst setup slack at an SE pin
-     - +5,457 ps
-     - +5,683 ps
+     - +5,458 ps
+     - +5,679 ps
    * - Worst hold slack at an SE pin
-     - +35.7 ps
-     - +22.0 ps
+     - +36.1 ps
+     - +21.4 ps
    * - Delay from the port to the SE pins, earliest to latest
      - 93 to 380 ps
      - 55 to 229 ps
@@ -605,22 +656,27 @@ loads a net.
      - 4,383 ps
 
 Every figure of the table comes from ``make scan-enable-report`` with
-``SCAN_ENABLE_STAGES`` set to revision 1's build folder, which reads the
-flow's own SPEF. Sign-off's slack check, in which every timing item passed in
-both modes at SS, TT and FF (run ``release_1_3``), times the same pins. The
-worst capture path inside a clock has +8.81 ns of setup slack at SS (the same
-report), and the worst hold slack in ``shift`` is +9.4 ps at FF (sign-off).
+``SCAN_ENABLE_STAGES`` set to revision 2's build folder, which reads the
+flow's own SPEF. The delays and the latest arrivals equal those of revision
+1, and the worst setup slack at FF now lies at a spliced flop
+(``spare_00_02_flop_0``). Sign-off's slack check, in which every timing item
+passed in both modes at SS, TT and FF (run ``signoff_eco2``), times the same
+pins. The worst capture path inside a clock has +8.76 ns of setup slack at
+SS (the same report), and the worst hold slack in ``shift`` is +9.4 ps at FF
+(sign-off), as on revision 1.
 
 Views
 -----
 
-You receive the views of revision 1 in ``build/quilotoa_rtx_eco1/handoff/``,
-which ``make handoff`` fills from revision 1's final database, with a
+You receive the views of revision 2 in ``build/quilotoa_rtx_eco2/handoff/``,
+which ``make handoff`` fills from revision 2's final database, with a
 manifest of their SHA-256 sums. All come from the database that run
-``release_1_3`` judged. ``make handoff-base`` fills
-``build/quilotoa_rtx/handoff/`` with revision 0's views in the same way.
-The two packages have the same pins and abstract outline, and their timing
-models differ only on the ring paths that the change touches.
+``release_1_4`` judged. ``make handoff-rev1`` fills
+``build/quilotoa_rtx_eco1/handoff/`` with revision 1's views and ``make
+handoff-base`` fills ``build/quilotoa_rtx/handoff/`` with revision 0's, in
+the same way. The three packages have the same pins and abstract outline,
+and their timing models differ only on the ring paths that the changes
+touch.
 
 .. list-table::
    :header-rows: 1
@@ -650,7 +706,8 @@ models differ only on the ring paths that the change touches.
        built
    * - ``views/quilotoa_rtx_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - Parasitics of the routed design. The kit has one set of extraction
-       rules, so the three files are the same (sha256 1b21eeecc8ac).
+       rules, so the three files are the same (sha256 b2499296e045 in
+       revision 2's development build).
    * - ``6_final.gds``
      - Layout merged from the final DEF and the standard cells' layouts.
        The SRAMs have no layout in the kit and stay empty cells, which you
@@ -665,17 +722,17 @@ with the shift models. Each model's port arcs (setup and hold at the inputs,
 clock to output at the outputs) agree with flat timing of the routed database
 at the same corner within 1.13 ps for each of the nine port groups of the
 functional models at SS, TT and FF, the resets and scan ports included
-(``check-timing-model`` on revision 1's database in run ``release_1_3``,
+(``check-timing-model`` on revision 2's database in ``make eco2-checks``,
 limit 5 ps). The largest difference is +1.13 ps, on ``window_data[45]`` at
-SS. The shift models agree with flat timing in ``shift`` within 0.66 ps for
-the scan ports and ``scan_en`` at SS, TT and FF, the largest difference being
-+0.66 ps on ``scan_out[14]`` at SS and at most 0.16 ps on ``scan_en`` (the
-same run). The models are written without the analysis
-derates, so apply your own derates to them. A reset input's arc is a recovery
-check against the model's clock pin, because a Liberty arc can't ignore clock
-latency as the block's maximum delay on the reset pins does. On revision 1's
-database sign-off found +44.1 ps of setup slack in ``func`` at SS and +9.4 ps
-of hold slack at FF (run ``release_1_3``).
+SS, as on revision 1. The shift models agree with flat timing in ``shift``
+within 0.66 ps for the scan ports and ``scan_en`` at SS, TT and FF, the
+largest difference being +0.66 ps on ``scan_out[14]`` at SS and at most
+0.15 ps on ``scan_en`` (the same check). The models are written without the
+analysis derates, so apply your own derates to them. A reset input's arc is
+a recovery check against the model's clock pin, because a Liberty arc can't
+ignore clock latency as the block's maximum delay on the reset pins does. On
+revision 2's database sign-off found +44.1 ps of setup slack in ``func`` at
+SS and +9.4 ps of hold slack at FF (run ``signoff_eco2``), as on revision 1.
 
 Both modes share the structure below and differ in their periods and case
 analysis.
@@ -761,10 +818,11 @@ The ready inputs are the tightest paths at the ports, because each is the
 load enable of its stream's output register. The Quilotoa-RTX specification
 gives the split of each interface (Timing).
 
-Every interface keeps its budget on revision 1's database. The worst output
-path in ``func`` at SS has +267.8 ps of slack (``window_data[10]``), and the
-worst hold path to an output has +40.8 ps at FF (``window_data[29]``), from
-``make port-report`` on the flow's own SPEF. The worst setup and hold slack of each interface on
+Every interface keeps its budget on revision 2's database. The worst output
+path in ``func`` at SS has +268.3 ps of slack (``window_data[10]``), and the
+worst hold path to an output has +40.2 ps at FF (``window_data[29]``), from
+``make port-report`` on the flow's own SPEF with ``PORT_STAGES`` set to
+revision 2's build folder. The worst setup and hold slack of each interface on
 the release 1.1 database, from ``make port-report``, are given in the record
 Fixed pin plan against release 1.0 (Port paths). They were not measured again
 on this release.
@@ -807,10 +865,12 @@ have filled to the end of the offered traffic (4,116 ns for the virus and
 virus, and ``make ir-signoff-sustained`` runs the same two checks on the
 sustained workload with the same SRAM power and feed points.
 
-The figures below come from run ``release_1_3`` on revision 1's database:
-the virus from its whole sign-off run, and the sustained workload from its
-sustained run (``make eco-ir-signoff-sustained``) on the same database.
-Revision 0 differs by less than 0.01 mW and 0.01 mV.
+The figures below come from revision 2's database: the virus from the whole
+sign-off run ``signoff_eco2``, and the sustained workload from the sustained
+run (``make eco2-ir-signoff-sustained``) of run ``release_1_4`` on the same
+database. The virus figures equal those of revision 1 in run
+``release_1_3`` (58.30 mW in total against 58.31 mW), and revision 0
+differs from revision 1 by less than 0.01 mW and 0.01 mV.
 
 .. list-table::
    :header-rows: 1
@@ -827,7 +887,7 @@ Revision 0 differs by less than 0.01 mW and 0.01 mV.
      - 38.6 mW
    * - Standard cells
      - 19.6 mW (clock 3.9, registers 7.7, logic 8.0)
-     - 12.7 mW (clock 3.7, registers 5.5, logic 3.5)
+     - 12.7 mW
    * - Static drop, VDD
      - 1.12% (7.82 mV)
      - 1.04% (7.31 mV)
@@ -836,25 +896,26 @@ Revision 0 differs by less than 0.01 mW and 0.01 mV.
      - 0.93% (6.51 mV)
 
 The project check ``check-power-ratio`` gives the standard-cell power of
-both workloads from RTL activity: 24.79 mW for the virus and 16.36 mW for the
-sustained workload, a ratio of 1.515 (at least 1.25), on revision 1's
-database in the checks of run ``release_1_3``. It counts activity differently from the
+both workloads from RTL activity: 24.50 mW for the virus and 16.07 mW for the
+sustained workload, a ratio of 1.524 (at least 1.25), on revision 2's
+database in ``make eco2-checks``. On revision 1 in run ``release_1_3`` it
+gave 24.79 mW, 16.36 mW and 1.515. It counts activity differently from the
 sign-off power check, so its figures differ from the table's.
 
 The limit is a static drop of 3% per rail at 1.2 times the virus power, which
-is 2.5% at the virus power. At 1.2 times the release virus power the block's
+is 2.5% at the virus power. At 1.2 times revision 2's virus power the block's
 own drop, from the bump pads to the cells, is 9.38 mV (1.34%) on VDD and 8.59
 mV (1.23%) on VSS, 45% and 41% of the limit. That leaves 11.62 mV on VDD and
 12.41 mV on VSS for the package and the grid above the bumps. Budget your own
 drop against these figures, because the drops of the levels add.
 
-The worst drop of VDD in both workloads, and of VSS in the sustained
-workload, lies at the clock buffer of lane 1's list SRAM (85.0, 166.1 um),
-under the north edge, where the strip above the top bump row (y = 125 um) is
-fed from below only. The virus's worst VSS drop lies at a cell near the
-block's centre (84.6, 73.4 um). The sustained
-drop is lower than the virus drop, and per milliwatt the two differ by about
-6%. Note that sign-off counts every SRAM at
+The virus's worst VDD drop lies at the clock buffer of lane 1's list SRAM
+(85.0, 166.1 um), under the north edge, where the strip above the top bump
+row (y = 125 um) is fed from below only, and its worst VSS drop at a cell
+near the block's centre (84.6, 73.4 um), as on revision 1. The sustained
+workload's worst drops on revision 2 lie at the same clock buffer of lane
+1's list SRAM (85.0, 166.1 um on VDD and 85.0, 165.8 um on VSS), and per
+milliwatt the two workloads differ by about 6%. Note that sign-off counts every SRAM at
 its full access power, although the sustained workload enables them on 75%
 of the cycles (87.5% in lane 3), so the sustained SRAM power is counted high
 by up to about 4.2 mW.
@@ -863,13 +924,13 @@ by up to about 4.2 mW.
    :width: 400
    :alt: Static drop of the virus workload
 
-   Static drop of the virus workload (run ``release_1_3``, revision 1).
+   Static drop of the virus workload (run ``release_1_4``, revision 2).
 
 .. figure:: ir_sustained.png
    :width: 400
    :alt: Static drop of the sustained workload
 
-   Static drop of the sustained workload (run ``release_1_3``, revision 1).
+   Static drop of the sustained workload (run ``release_1_4``, revision 2).
 
 Estimates and gaps
 ------------------
@@ -883,7 +944,7 @@ The following figures rest on estimates:
 - The SRAM power counts a stated access power of 3.0 mW for each list SRAM
   and 1.8 mW for each state SRAM at full access rate, 19.2 mW for the eight.
   The power that the SRAMs' Liberty gives comes on top of it, which is why
-  the virus figure reaches 38.7 mW in run ``release_1_3``, so the SRAM power
+  the virus figure reaches 38.7 mW in run ``signoff_eco2``, so the SRAM power
   and the drop near the SRAMs are likely counted high.
 - Activity comes from simulation without cell delays, so glitch power is left
   out.
@@ -902,3 +963,8 @@ The following were not checked:
 - The SPEF that you receive is the layout flow's extraction. The sign-off
   extracted the routed database again with different settings, and its slack
   and clock figures rest on that second extraction.
+- The status race that revision 2 closes (Quilotoa-RTX design review, row
+  29) can't be shown in zero-delay simulation. A race model outside sign-off
+  (``make eco2-race-case``) covers one timing of it, in which the status
+  register sees the core reset one edge before the status byte. Revision 1
+  fails it and revision 2 passes.

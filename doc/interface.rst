@@ -427,17 +427,25 @@ software never reads such a write as complete. Third, an access counts as
 expected to stay pending only from its launch on, so a core reset that
 reaches the two toggles of an idle handshake on different edges sets no bit.
 
-============================================  ===========================  ===========================
-Case                                          Revision 1                   Revision 2
-============================================  ===========================  ===========================
-Core reset arrives on the status byte's edge  Byte 0 and never launched,   Byte and launch agree: not
-                                              bit 2 clear (race)           ready, or done and bit 2 set
-Short core reset between status byte and      Launched into the clearing   Not launched, bit 2 set
-last byte, ended before the last byte         core, bit 2 clear
-Idle node, core reset splits the toggles      Bit 2 set with nothing lost  Bit 2 clear
-First access after a core reset ends          Status 0 from the edge after Status 1 one edge longer
-                                              ready returns
-============================================  ===========================  ===========================
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Revision 1
+     - Revision 2
+   * - Core reset arrives on the status byte's edge
+     - Byte 0 and never launched, bit 2 clear (the race)
+     - Byte and launch agree: not ready, or done and bit 2 set
+   * - Short core reset between the status byte and the last byte, ended
+       before the last byte
+     - Launched into the clearing core, bit 2 clear
+     - Not launched, bit 2 set
+   * - Idle node, a core reset reaches the two toggles on different edges
+     - Bit 2 set with nothing lost
+     - Bit 2 clear
+   * - First access after a core reset ends
+     - Status 0 from the edge after ready returns
+     - Status 1 for one edge longer
 
 Counters
 ~~~~~~~~

@@ -12,9 +12,11 @@ Resets, Where requests meet) gives the outcomes. ``make eco2`` applies
 copy, synthesizes the patched RTL as the reference, synthesizes the cones on
 the spare masters that revision 1 leaves free, maps them, moves the loads and
 splices the chain, routes the changed nets and writes the final database.
-The figures below come from the development build of that change, whose
-final DEF (sha256 1f186630deb2) the release run rebuilt, and from its
-sign-off run ``signoff_eco2`` (with ``--record``).
+The figures below come from the development build of that change (the
+patches, cones and taps of commit 597a46c), whose final DEF has sha256
+1f186630deb2, from its sign-off run ``signoff_eco2`` (with ``--record``,
+bench patch in an earlier form than the committed one) and from the reports
+that each section names, run on that database.
 
 First form
 ----------
@@ -24,7 +26,8 @@ the status decision of COUNT reads and CMD_EXEC and SNAP writes, the launch
 and the REV byte. Synthesis gave 70 gates (22 NOR2, 20 NAND2, 11 inverters
 and others). Revision 1 had taken 15 of the 16 NOR2 and 18 of the 24 NAND2
 spares within 40 um of the ring node, so the mapping went to 20 clusters,
-up to 71 um away, and sign-off's electrical check failed at SS::
+up to 71 um away, and sign-off's electrical check failed at SS (run
+``so_eco2_dev``, electrical, slack and frozen only)::
 
    fail slew/func/SS: 12 pins over; worst spare_05_01_nor2_0/A 0.5035 ns (at most 0.32), spare_04_00_nor2_1/B 0.5027 ns (at most 0.32)
 
@@ -236,6 +239,37 @@ revision 2, setup at SS and hold at FF, in ps:
 The snapshot gate's enable lost its path from the core reset synchronizer
 and gained 212 ps of setup. The changed ring registers lose at most 110 ps
 of their more than 5 ns.
+
+Race case and short resets
+--------------------------
+
+``make eco2-race-case`` builds revision 2's bench with the race model
+(``QRTX_STATUS_RACE``) and runs ``+test=core_reset`` on revision 1's patched
+RTL and on revision 2's. Revision 2 passes::
+
+   status race, CMD_EXEC write: status decision 0 with the core reset forced
+   status race, CMD_EXEC write: status byte 0, STATUS reads 00000005
+   idle node, core reset clearing request_toggle one edge before acknowledge_seen: STATUS reads 00000001
+   BENCH PASS
+
+Revision 1 fails, among its first 20 errors with these (the REV reads and
+STATUS bit 0 fail as they must, since both revisions read differently)::
+
+   ERROR SNAP write with the core clock running and the core reset clearing at R6+3: COUNT3 reads 0, expected 1 from the snapshot before the reset
+   ERROR CMD_EXEC write with a 2-cycle core reset first seen at R3: status 0, but STATUS bit 2 reads 0 once the core is ready
+   ERROR CMD_EXEC write with a 2-cycle core reset first seen at R3: 1 window updates of slot 203, expected none
+   ERROR SNAP write with a 2-cycle core reset first seen at R3: COUNT3 reads 0, expected 1 from before the write
+   ERROR status race, CMD_EXEC write: answered done, but STATUS reads 00000001 once the core is ready, bit 2 clear
+   BENCH FAIL
+
+With its error limit raised, the same run on revision 1 also gives the SNAP
+form of the race and the false drop of an idle node::
+
+   ERROR status race,     SNAP write: answered done, but STATUS reads 00000001 once the core is ready, bit 2 clear
+   ERROR idle node, core reset clearing request_toggle one edge before acknowledge_seen: STATUS reads 00000005 once the core is ready, expected 00000001
+
+The short resets and the snapshot case also run in the default build, so
+every sign-off bench run of revision 2 includes them.
 
 Sign-off
 --------

@@ -3,7 +3,9 @@ Runs
 
 One row for each run that decided something. Slacks are at the slow corner
 (SS) unless the row says otherwise, and area is cells and SRAMs without fill.
-Each run's record stands beside this table.
+Each run's record stands beside this table. The release record
+(``runs/releases.rst``) gives every release with its commit, its runs and
+what changed.
 
 .. list-table::
    :header-rows: 1
@@ -247,6 +249,38 @@ Each run's record stands beside this table.
      - +44.1
      - 0
      - +9.5 (FF), +9.4 (FF) for revision 1
+     - 0
+     - 0
+     - 18,550
+   * - ``so_eco2_dev``
+     - revision 2's first form (70 cone gates from 20 clusters) on revision
+       1, electrical, slack and frozen only: 12 pins over the slew limit at
+       SS, up to 0.50 ns
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``signoff_eco2``
+     - revision 2 on revision 1 in the development build, with the patches,
+       cones and taps of commit 597a46c and an earlier form of its bench
+       patch, whole sign-off with ``--record`` (SIGNOFF PASS, 30 passed, no cell added, removed,
+       moved or resized, 43 nets rerouted)
+     - +44.1
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 18,550
+   * - ``release_1_4``
+     - ``make signoff SIGNOFF_OPTIONS=--release`` from a clean checkout of
+       commit 80813bb: all three revisions rebuilt, each signed off with
+       ``--release`` (SIGNOFF PASS, 30, 31 and 31 passed), its sustained
+       workload and the project's checks
+     - +44.1
+     - 0
+     - +9.5 (FF), +9.4 (FF) for revisions 1 and 2
      - 0
      - 0
      - 18,550
