@@ -4,10 +4,13 @@ DESIGN := quilotoa_rtx
 BUILD_DIR := build/$(DESIGN)
 THREADS ?= 4
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_LIMITS := signoff/$(DESIGN).limits.toml
+# The 950 MHz grade runs these rules with its own design description
+DESIGN_JSON := design.json
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["macros"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SDC := constraints/flow.sdc
 SYNTH_NETLIST := $(abspath $(BUILD_DIR)/1_synth.v)
@@ -40,6 +43,7 @@ include scripts/reports/ports.mk
 include scripts/reports/scan_enable.mk
 include eco/eco.mk
 include eco/rev2/eco2.mk
+include grade/grade.mk
 include tools/eco.mk
 endif
 
@@ -61,11 +65,11 @@ $(BUILD_DIR)/synth.inputs: FORCE
 $(EQUIV_STAMP): FORCE
 	$(call content_stamp,$(EQUIV_INPUTS))
 
-EARLY_INPUTS = $(PLACED_DEF) $(SDC_FILES) $(SIGNOFF_CONFIG) signoff/$(DESIGN).limits.toml design.json
+EARLY_INPUTS = $(PLACED_DEF) $(SDC_FILES) $(SIGNOFF_CONFIG) $(SIGNOFF_LIMITS) $(DESIGN_JSON)
 $(BUILD_DIR)/early.inputs: FORCE
 	$(call content_stamp,$(EARLY_INPUTS))
 
-BENCH_INPUTS = $(RTL_FILES) $(BENCH_FILES) $(wildcard tb/macros/*.v) $(wildcard tests/cases/directed_*.hex) $(SIGNOFF_CONFIG) design.json
+BENCH_INPUTS = $(RTL_FILES) $(BENCH_FILES) $(wildcard tb/macros/*.v) $(wildcard tests/cases/directed_*.hex) $(SIGNOFF_CONFIG) $(DESIGN_JSON)
 $(BUILD_DIR)/bench.inputs: FORCE
 	$(call content_stamp,$(BENCH_INPUTS))
 
@@ -97,19 +101,21 @@ model:
 	$(MAKE) -C model/murphi
 
 # Whole sign-off run on the routed design, sign-off's power and ir on the
-# sustained workload, then the project's own checks, on the base and on the
-# metal changes, revisions 1 and 2
+# sustained workload, then the project's own checks, on the base, on the
+# metal changes, revisions 1 and 2, and on the 950 MHz grade
 #
 # Two whole runs fit in memory side by side, so revision 2's waits for the
-# base's, and runs beside the base's sustained run and checks.
+# base's and the grade's for revision 1's, and each runs beside the other
+# pair's sustained runs and checks.
 # SIGNOFF_OPTIONS passes options such as --release to every whole run.
 SIGNOFF_THREADS ?= 7
 SIGNOFF_OPTIONS ?=
 
-.PHONY: signoff-base signoff-base-run signoff-eco signoff-eco2 signoff-eco2-run
+.PHONY: signoff-base signoff-base-run signoff-eco signoff-eco-run signoff-eco2 signoff-eco2-run \
+	signoff-950 signoff-950-run
 
-signoff: gds views eco eco-gds eco-views eco2 eco2-gds eco2-views
-	$(MAKE) -j 3 signoff-base signoff-eco signoff-eco2
+signoff: gds views eco eco-gds eco-views eco2 eco2-gds eco2-views grade grade-gds grade-views
+	$(MAKE) -j 4 signoff-base signoff-eco signoff-eco2 signoff-950
 
 signoff-base-run:
 	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) $(SIGNOFF_CONFIG)
@@ -118,8 +124,10 @@ signoff-base: signoff-base-run
 	$(MAKE) ir-signoff-sustained
 	$(MAKE) checks
 
-signoff-eco:
+signoff-eco-run:
 	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) $(ECO_CONFIG)
+
+signoff-eco: signoff-eco-run
 	$(MAKE) eco-ir-signoff-sustained
 	$(MAKE) eco-checks
 
@@ -129,6 +137,13 @@ signoff-eco2-run: | signoff-base-run
 signoff-eco2: signoff-eco2-run
 	$(MAKE) eco2-ir-signoff-sustained
 	$(MAKE) eco2-checks
+
+signoff-950-run: | signoff-eco-run
+	$(MAKE) grade-signoff-run
+
+signoff-950: signoff-950-run
+	$(MAKE) grade-ir-signoff-sustained
+	$(MAKE) grade-checks
 
 # Small routed picture for the README, from the routed layout picture
 doc/quilotoa_rtx.png: $(FLOW_RESULTS)/$(DESIGN)_routed.png

@@ -7,12 +7,14 @@ FLOW_SDC ?= constraints/flow.sdc
 OPENROAD ?= openroad
 PICTURE_WIDTH ?= 800
 
+# A grade of the design may adjust the layout settings in a file of its own
+FLOW_SETTINGS ?=
 FLOW_ENV = RESULTS_DIR=$(abspath $(FLOW_RESULTS)) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
-	FLOW_SDC=$(abspath $(FLOW_SDC))
+	FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_SETTINGS=$(if $(FLOW_SETTINGS),$(abspath $(FLOW_SETTINGS)))
 
 FLOW_STAMPS := $(FLOW_RESULTS)/stamps
 FLOW_LOGS := $(FLOW_RESULTS)/logs
-FLOW_COMMON := flow/settings.tcl flow/common.tcl
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(FLOW_SETTINGS)
 
 # A stamp is rewritten only when its file's content changes, so a stage
 # restarts only when something it reads is really different.

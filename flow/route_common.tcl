@@ -8,9 +8,6 @@ set parasitic_corners {SS TT FF}
 
 # Clock tree
 set clock_estimate_layer M5
-set insertion_limit_ps 350
-set skew_limit_ps 80
-set port_offset_limit_ps 59
 
 # Hold margins
 # On the release 1.1 database sign-off's hold slack was at most 7.4 ps below

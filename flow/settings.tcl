@@ -144,3 +144,14 @@ set setup_goal_ps -60
 set max_wire_length 200
 set slew_margin 10
 set cap_margin 10
+
+# Clock tree limits
+# Port registers sit within 5% of the core period of the mean arrival.
+set insertion_limit_ps 350
+set skew_limit_ps 80
+set port_offset_limit_ps 59
+
+# A grade of the design adjusts these settings in a file of its own
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
