@@ -18,12 +18,12 @@ SYNTH_HINTS := $(BUILD_DIR)/synth_hints
 
 $(SYNTH_NETLIST): $(BUILD_DIR)/synth.inputs
 	@echo "synth: $(DESIGN) at the slow corner, $(THREADS) threads"
-	@$(GATESYN) $(SYNTH_SCRIPT) design.json $(FLOW_SDC) $(BUILD_DIR) $(THREADS) > $(BUILD_DIR)/synth.log 2>&1 \
+	@$(GATESYN) $(SYNTH_SCRIPT) $(DESIGN_JSON) $(FLOW_SDC) $(BUILD_DIR) $(THREADS) > $(BUILD_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(BUILD_DIR)/synth.log; exit 1; }
 	@grep -E '^(synth:|Note: \[FLOW-04[06]\])' $(BUILD_DIR)/synth.log
 	@cat $(BUILD_DIR)/synth_vt.txt
 
-SYNTH_INPUTS = design.json $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk
 
 # Equivalence of the flow's last netlist with the RTL
 #
