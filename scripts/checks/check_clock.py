@@ -19,7 +19,7 @@ def session(folder, label, environment, timeout):
                     env=environment)
 
 
-def judge(check, corner, clock, sinks):
+def judge(check, corner, clock, sinks, port_offset_ps=PORT_OFFSET_PS):
     arrivals = [arrival for _, _, arrival in sinks]
     mean = sum(arrivals) / len(arrivals)
     insertion, earliest = max(arrivals), min(arrivals)
@@ -40,9 +40,9 @@ def judge(check, corner, clock, sinks):
     if ports:
         offset, pin = max(ports)
         check.figure(f"{stem}_port_offset_ps", offset)
-        if offset > PORT_OFFSET_PS:
+        if offset > port_offset_ps:
             check.miss(f"{corner} {clock}: port register {pin} is {offset:.1f} ps from the mean, "
-                       f"over {PORT_OFFSET_PS:g} ps")
+                       f"over {port_offset_ps:g} ps")
     else:
         check.miss(f"{corner} {clock}: no register on a port path was found")
 
@@ -55,6 +55,8 @@ def main(check):
                         help="extract (from the routed wires), placement (an estimate), or a SPEF file")
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
     parser.add_argument("--clocks", nargs="+", default=["clk", "ring_clk"])
+    parser.add_argument("--port-offset", type=float, default=PORT_OFFSET_PS,
+                        help="largest distance in ps of a port register from the mean arrival (5%% of the period)")
     parser.add_argument("--timeout", type=int, default=1800)
     options = parser.parse_args()
     path = need_file(options.def_file, "routed DEF").resolve()
@@ -109,7 +111,7 @@ def main(check):
             elif not sinks[clock] or len(sinks[clock]) != counted[clock]:
                 check.miss(f"{corner} {clock}: {len(sinks[clock])} sinks read of {counted[clock]}")
             else:
-                judge(check, corner, clock, sinks[clock])
+                judge(check, corner, clock, sinks[clock], options.port_offset)
 
 
 if __name__ == "__main__":

@@ -43,6 +43,13 @@ def unit_of(point):
     return TOP_UNITS.get(first, "top level")
 
 
+def class_of(start, end):
+    """Name a path's class by its units, with the lane numbers dropped."""
+    def merged(point):
+        return re.sub(r"^lane \d+, ", "lane, ", unit_of(point))
+    return merged(start), merged(end)
+
+
 def read_paths(report):
     """Return (startpoint, endpoint pin, group, slack) for each path of a report."""
     if not report.is_file():
@@ -78,16 +85,28 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("timing", type=Path, help="timing folder of a whole sign-off run")
     parser.add_argument("--count", type=int, default=3)
+    parser.add_argument("--by-class", action="store_true",
+                        help="give the worst path of each class (start unit to end unit, lanes merged)")
+    parser.add_argument("--corners", nargs=3, default=["SS", "FF", "FF"], metavar="CORNER",
+                        help="corners of func setup, func hold and shift hold")
     args = parser.parse_args()
 
     # Take setup in func at SS and hold at FF in each mode
-    selections = [("func", "SS", "setup"), ("func", "FF", "hold"), ("shift", "FF", "hold")]
+    setup_corner, hold_corner, shift_corner = args.corners
+    selections = [("func", setup_corner, "setup"), ("func", hold_corner, "hold"), ("shift", shift_corner, "hold")]
     rows = []
     for mode, corner, check in selections:
         report = args.timing / mode / corner / f"{check}.rpt"
         print(f"worst_paths: reading {report}", file=sys.stderr)
         paths = [path for path in read_paths(report) if path[2] != "path delay"]
         paths.sort(key=lambda path: path[3])
+        if args.by_class:
+            # Keep the first, so the worst, path of each class
+            seen = {}
+            for path in paths:
+                seen.setdefault(class_of(path[0], path[1]), path)
+            paths = list(seen.values())
+            print(f"worst_paths: {len(seen)} classes in {report}", file=sys.stderr)
         for start, end, group, slack in paths[: args.count]:
             rows.append((mode, corner, check, start.split()[0], end.split()[0], slack, unit_of(start), unit_of(end)))
 
