@@ -41,6 +41,7 @@ include scripts/reports/hold.mk
 include scripts/reports/ir.mk
 include scripts/reports/ports.mk
 include scripts/reports/scan_enable.mk
+include scripts/reports/paths.mk
 include eco/eco.mk
 include eco/rev2/eco2.mk
 include grade/grade.mk

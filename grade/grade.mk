@@ -67,7 +67,8 @@ grade-bench: $(GRADE_SOURCE)
 	signoff run -j $(THREADS) $(GRADE_CONFIG) --only lock,design,bench --out $(GRADE_DIR)/signoff_bench
 
 # Sign-off of the grade, its sustained workload and the project's checks
-.PHONY: grade-signoff grade-signoff-run grade-ir-signoff-sustained grade-checks grade-ports handoff-950
+.PHONY: grade-signoff grade-signoff-run grade-ir-signoff-sustained grade-checks grade-ports handoff-950 \
+	grade-paths eco2-paths
 
 grade-signoff-run:
 	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) $(GRADE_CONFIG)
@@ -108,3 +109,10 @@ grade-ports: $(GRADE_SOURCE)
 handoff-950:
 	$(HANDOFF_PYTHON) scripts/handoff/handoff.py --stages $(GRADE_DIR) --signoff $(GRADE_SIGNOFF) \
 		--sustained $(GRADE_SUSTAINED) --out $(GRADE_DIR)/handoff
+
+# Worst setup and hold path of each class, for the grade and for revision 2
+grade-paths: $(GRADE_SOURCE)
+	+$(GRADE_MAKE) paths-report PATHS_DIR=build/paths_950
+
+eco2-paths:
+	+$(MAKE) paths-report PATHS_STAGES=$(ECO2_DIR) PATHS_DIR=build/paths_eco2

@@ -87,6 +87,7 @@ def main():
     parser.add_argument("--count", type=int, default=3)
     parser.add_argument("--by-class", action="store_true",
                         help="give the worst path of each class (start unit to end unit, lanes merged)")
+    parser.add_argument("--unit", choices=["ns", "ps"], default="ns", help="time unit of the reports")
     parser.add_argument("--corners", nargs=3, default=["SS", "FF", "FF"], metavar="CORNER",
                         help="corners of func setup, func hold and shift hold")
     args = parser.parse_args()
@@ -122,7 +123,7 @@ def main():
         print(f"   * - {mode}, {corner}, {check}")
         print(f"     - ``{start}``")
         print(f"     - ``{end}``")
-        print(f"     - {slack * 1000:+.1f}")
+        print(f"     - {slack * (1000 if args.unit == 'ns' else 1):+.1f}")
         print(f"     - {start_unit}; {end_unit}" if start_unit != end_unit else f"     - {start_unit}")
 
 
