@@ -44,6 +44,7 @@ include scripts/reports/scan_enable.mk
 include scripts/reports/paths.mk
 include eco/eco.mk
 include eco/rev2/eco2.mk
+include eco/rev2/variant.mk
 include grade/grade.mk
 include tools/eco.mk
 endif

@@ -445,7 +445,67 @@
      traffic_on = 1;
      cycles(1000);
      traffic_on = 0;
-@@ -2298,6 +2673,7 @@
+@@ -2169,6 +2544,48 @@
+     check_counters("traffic after the core resets");
+   endtask
+ 
++  // Withhold a SNAP after a ring reset. The reset clears COUNT0 to COUNT7 but
++  // not the core's snapshot register, so a copy taken on a later acknowledge
++  // would show there. The SNAP launches nothing, so the command that follows
++  // must leave COUNT0 to COUNT7 at 0.
++  task automatic withheld_snap_after_ring_reset();
++    logic [31:0] held[8];
++    logic [31:0] value;
++    logic [7:0] status;
++    int wrong;
++    string where;
++    where = "SNAP withheld by a 2-cycle core reset first seen at R3 after a ring reset";
++
++    // Load the snapshot register with lane 1 counts
++    command(1, 33, 24'd6000, 24'd6010);
++    snapshot(1, held);
++    if (held[CNT_COMMANDS] == 0)
++      board.fail("lane 1 COUNT of commands reads 0 after an open command");
++
++    // Clear COUNT0 to COUNT7
++    ring_reset(4);
++
++    // Send the SNAP with a short core reset before its last byte
++    core_reset_in_access(make_frame(RING_WRITE, REG_SNAP, 32'd1), 3, 0, status, 0, 1);
++    if (status != 0)
++      board.fail($sformatf("%s: status %0d, expected 0", where, status));
++    check_dropped(1, where);
++
++    // Complete a command and check that its acknowledge copied nothing
++    command(1, 37, 24'd6100, 24'd6110);
++    wrong = 0;
++    for (int index = 0; index < 8; index++) begin
++      ring_read(REG_COUNT0 + 8'(index), value);
++      if (value != 0) begin
++        board.fail($sformatf("%s: COUNT%0d reads %0d after a command, expected 0", where, index,
++                             value));
++        wrong++;
++      end
++    end
++    if (wrong == 0)
++      $display("%s: COUNT0 to COUNT7 read 0 after a command", where);
++  endtask
++
+   // Ring reset in mid-traffic with the core left running
+   task automatic test_ring_reset();
+     logic [31:0] value;
+@@ -2279,6 +2696,10 @@
+     wait_core_ready();
+     check_counters("after the drops and ring resets");
+ 
++    $display("snapshot withheld after a ring reset, then a command");
++    withheld_snap_after_ring_reset();
++    check_counters("after the withheld snapshot");
++
+     ring_filler = 1;
+     traffic_on = 1;
+     cycles(800);
+@@ -2298,6 +2719,7 @@
        trace_slot = -1;
      board = new();
      board.trace_slot = trace_slot;

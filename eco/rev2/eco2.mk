@@ -210,6 +210,7 @@ eco2-checks: $(ECO2_DIR)/4_1_scan_chains.txt
 	$(CHECKS_PYTHON) $(CHECKS)/check_pin_plan.py $(ECO2_DIR)/6_final.def --doc $(PIN_TABLE) \
 		--chains $(ECO2_DIR)/4_1_scan_chains.txt
 	$(MAKE) eco2-race-case
+	$(MAKE) eco2-variant-case
 	$(MAKE) scan-enable-report SCAN_ENABLE_STAGES=$(ECO2_DIR) SCAN_ENABLE_DIR=build/scan_enable_eco2 \
 		SCAN_ENABLE_TREE_LOG=$(FLOW_RESULTS)/logs/4_1_cts.log
 
