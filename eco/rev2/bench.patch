@@ -513,3 +513,172 @@
      rng = new(longint'(seed));
  
      rst_n = 1;
+--- a/tb/qrtx_tb_pkg.sv
++++ b/tb/qrtx_tb_pkg.sv
+@@ -144,6 +144,12 @@ package qrtx_tb_pkg;
+     logic [23:0] next_psn;
+   } window_state_t;
+ 
++  typedef struct {
++    longint at;
++    logic [23:0] low;
++    logic [23:0] high;
++  } loss_record_t;
++
+   // Slot rules at transaction level
+ 
+   class slot_scoreboard;
+@@ -160,6 +166,10 @@ package qrtx_tb_pkg;
+     psn_range_t owed[SLOTS][$];
+     psn_range_t live[SLOTS][$];
+     psn_range_t gaps[SLOTS][$];
++    // Losses of records that may take effect after a drain whose burst was already matched to
++    // them. The design then stores these PSNs again, and they can be sent or bound a gap once more.
++    loss_record_t recent[SLOTS][$];
++    psn_range_t again[SLOTS][$];
+     int unsigned credit[longint];
+     base_move_t moves[SLOTS][$];
+ 
+@@ -205,6 +215,8 @@ package qrtx_tb_pkg;
+         owed[slot].delete();
+         live[slot].delete();
+         gaps[slot].delete();
++        recent[slot].delete();
++        again[slot].delete();
+         moves[slot].delete();
+         window_history[slot].delete();
+         window_history[slot].push_back('{base: 24'd0, next_psn: 24'd0});
+@@ -273,6 +285,7 @@ package qrtx_tb_pkg;
+     function void trim_owed(int slot);
+       owed[slot] = trim_ranges(owed[slot], slot);
+       live[slot] = trim_ranges(live[slot], slot);
++      again[slot] = trim_ranges(again[slot], slot);
+     endfunction
+ 
+     function void give_credit(int slot, logic [23:0] low, logic [23:0] high);
+@@ -282,14 +295,21 @@ package qrtx_tb_pkg;
+         credit[{22'(slot), 24'(low + 24'(i))}]++;
+     endfunction
+ 
+-    // Allow the gaps between owed intervals once coalescing is possible
++    // Allow the gaps between owed intervals once coalescing is possible. The design holds the
++    // live losses and possibly those stored again, so take the gaps of both sets.
+     function void allow_gaps(int slot);
+-      if (live[slot].size() < 4)
++      add_gaps(slot, live[slot]);
++      if (again[slot].size() > 0)
++        add_gaps(slot, merge_ranges({live[slot], again[slot]}, base[slot]));
++    endfunction
++
++    function void add_gaps(int slot, range_queue_t stored);
++      if (stored.size() < 4)
+         return;
+-      for (int i = 0; i + 1 < live[slot].size(); i++) begin
++      for (int i = 0; i + 1 < stored.size(); i++) begin
+         psn_range_t gap;
+-        gap.low = live[slot][i].high + 24'd1;
+-        gap.high = live[slot][i + 1].low - 24'd1;
++        gap.low = stored[i].high + 24'd1;
++        gap.high = stored[i + 1].low - 24'd1;
+         gaps[slot].push_back(gap);
+       end
+       // Gaps may lie below the base while bursts drained before it moved are out
+@@ -303,6 +323,32 @@ package qrtx_tb_pkg;
+       return 0;
+     endfunction
+ 
++    function bit stored_again(int slot, logic [23:0] psn);
++      foreach (again[slot][i])
++        if (!ahead(again[slot][i].low, psn) && !ahead(psn, again[slot][i].high))
++          return 1;
++      return 0;
++    endfunction
++
++    // Keep the sent part of every record that may still follow this burst's drain
++    function void note_overtaken(int slot, logic [23:0] first, logic [23:0] last, longint now,
++                                 longint ready_since);
++      loss_record_t kept[$];
++      foreach (recent[slot][i]) begin
++        loss_record_t record = recent[slot][i];
++        // Drop a record that took effect before this drain, and so before every later one
++        if (record.at >= ready_since && now - record.at > BASE_GRACE)
++          continue;
++        kept.push_back(record);
++        if (ahead(first, record.high) || ahead(record.low, last))
++          continue;
++        again[slot].push_back('{low: ahead(first, record.low) ? first : record.low,
++                                high: ahead(record.high, last) ? last : record.high});
++      end
++      recent[slot] = kept;
++      again[slot] = merge_ranges(again[slot], base[slot]);
++    endfunction
++
+     function void note_base(int slot, logic [23:0] old_base, longint now);
+       if (base[slot] == old_base)
+         return;
+@@ -319,7 +365,7 @@ package qrtx_tb_pkg;
+     endfunction
+ 
+     // Insert a loss range as step 4 of a NACK
+-    function void insert(int slot, logic [23:0] first, int count);
++    function void insert(int slot, logic [23:0] first, int count, longint now);
+       int low;
+       int high;
+       logic [23:0] start;
+@@ -343,6 +389,7 @@ package qrtx_tb_pkg;
+         high = MAX_OFFSET;
+       add_owed(slot, start, base[slot] + 24'(high));
+       give_credit(slot, start, base[slot] + 24'(high));
++      recent[slot].push_back('{at: now, low: start, high: base[slot] + 24'(high)});
+       allow_gaps(slot);
+       if (slot == trace_slot) begin
+         string text;
+@@ -397,7 +444,7 @@ package qrtx_tb_pkg;
+ 
+       note_base(slot, old_base, now);
+       if (count != 0)
+-        insert(slot, first, count);
++        insert(slot, first, count, now);
+       if (loaded || base[slot] != old_base) begin
+         base_moves[slot]++;
+         window_due[slot] = 1;
+@@ -429,7 +476,7 @@ package qrtx_tb_pkg;
+       end
+ 
+       note_base(slot, old_base, now);
+-      insert(slot, first, count);
++      insert(slot, first, count, now);
+       note_state(slot);
+       counts[slot % LANES][CNT_TRIMS]++;
+     endfunction
+@@ -449,6 +496,8 @@ package qrtx_tb_pkg;
+       // Keep the gap allowances for bursts drained before the command
+       owed[slot].delete();
+       live[slot].delete();
++      recent[slot].delete();
++      again[slot].delete();
+       if (slot == trace_slot)
+         $display("%0d: command %0d base %06x next %06x goback %0d", now, op, new_base, new_next,
+                  new_goback);
+@@ -525,7 +574,7 @@ package qrtx_tb_pkg;
+             credit[key]--;
+             if (credit[key] == 0)
+               live[slot] = cut_range(live[slot], psn, psn);
+-          end else if (!in_gap(slot, psn)) begin
++          end else if (!in_gap(slot, psn) && !stored_again(slot, psn)) begin
+             unknown++;
+           end
+           if (ahead(base[slot], psn)) begin
+@@ -535,8 +584,11 @@ package qrtx_tb_pkg;
+           end
+         end
+         remove_owed(slot, first, last);
+-        if (!goback[slot])
++        again[slot] = cut_range(again[slot], first, last);
++        if (!goback[slot]) begin
++          note_overtaken(slot, first, last, now, ready_since);
+           allow_gaps(slot);
++        end
+       end
+       if (unknown != 0) begin
+         string text;
