@@ -25,6 +25,32 @@ quilotoa_rtx,setup_slack_ns,0.044087
 quilotoa_rtx,synth_cells,62408
 quilotoa_rtx,timed_endpoints,61070
 quilotoa_rtx,wire_length_um,452197
+quilotoa_rtx_950,bench_first_burst_cycles,12
+quilotoa_rtx_950,bench_power_window_end_ns,4540.96
+quilotoa_rtx_950,bench_power_window_start_ns,858.958
+quilotoa_rtx_950,bench_sustained_bursts_per_kcycle,562
+quilotoa_rtx_950,bench_sustained_events_per_kcycle,1000
+quilotoa_rtx_950,bench_virus_sram_access_pct_list0,100
+quilotoa_rtx_950,bench_virus_sram_access_pct_list1,100
+quilotoa_rtx_950,bench_virus_sram_access_pct_list2,100
+quilotoa_rtx_950,bench_virus_sram_access_pct_list3,100
+quilotoa_rtx_950,bench_virus_sram_access_pct_state0,100
+quilotoa_rtx_950,bench_virus_sram_access_pct_state1,100
+quilotoa_rtx_950,bench_virus_sram_access_pct_state2,100
+quilotoa_rtx_950,bench_virus_sram_access_pct_state3,100
+quilotoa_rtx_950,cell_area_um2,10237.5
+quilotoa_rtx_950,core_area_um2,34103.6
+quilotoa_rtx_950,die_area_um2,34910.9
+quilotoa_rtx_950,excepted_endpoints,1320
+quilotoa_rtx_950,exceptions,9
+quilotoa_rtx_950,hold_slack_ns,0.010307
+quilotoa_rtx_950,max_delays_ns,1.052
+quilotoa_rtx_950,period_ns,1.052
+quilotoa_rtx_950,power_mw,65.8483
+quilotoa_rtx_950,setup_slack_ns,0.021384
+quilotoa_rtx_950,synth_cells,63718
+quilotoa_rtx_950,timed_endpoints,61085
+quilotoa_rtx_950,wire_length_um,464852
 quilotoa_rtx_eco1,bench_first_burst_cycles,12
 quilotoa_rtx_eco1,bench_power_window_end_ns,5079.73
 quilotoa_rtx_eco1,bench_power_window_start_ns,963.732
