@@ -94,7 +94,7 @@ grade-checks: $(GRADE_SOURCE)
 	$(CHECKS_PYTHON) $(CHECKS)/check_vt_share.py $(GRADE_DIR)/6_final.v
 	$(MAKE) check-utilization CHECKS_DIR=$(GRADE_CHECKS_DIR) CHECKS_STAGES=$(GRADE_DIR)
 	$(CHECKS_PYTHON) $(CHECKS)/check_power_ratio.py $(GRADE_DIR)/6_final.v --def $(GRADE_DIR)/6_final.def \
-		--spef $(GRADE_DIR)/6_final_TT.spef --sdc $(GRADE_SDC)/func.sdc \
+		--spef $(GRADE_DIR)/6_final_TT.spef --sdc $(GRADE_SDC)/func.sdc --design $(GRADE_SOURCE) \
 		--rtl $(ECO2_RTL_FILES) $(addprefix tb/macros/,$(addsuffix .v,$(MACROS))) --bench $(ECO2_BENCH_FILES)
 	$(CHECKS_PYTHON) $(CHECKS)/check_timing_model.py $(GRADE_DIR)/6_final.def --constraints $(GRADE_SDC)
 	$(CHECKS_PYTHON) $(CHECKS)/check_pin_plan.py $(GRADE_DIR)/6_final.def --doc $(PIN_TABLE) \

@@ -37,20 +37,23 @@ SCOPE = "activity_top/tb/dut"
 NET_LINE = re.compile(r"^(\s*\()(\S+)((?:\s*\(T[01ZXBC]\s+\d+\))+)(\).*)$")
 VALUE = re.compile(r"\((T[01ZXBC])\s+(\d+)\)")
 KIT_CELL = re.compile(r"\b(\w+_ASAP7_75t_(?:R|L|SL))\b")
-REGISTER = re.compile(r"^(SDF[HL]|DFF[HL]|ASYNC_DFF)")
+# Every flop and latch of the kit, the set and reset flops (DFFASRHQN) of the reset synchronizers included
+REGISTER = re.compile(r"^(SDF[HL]|DFF|ASYNC_DFF|DHL|DLL)")
 REGISTER_SUFFIX = re.compile(r"\$_\w+_$")
-MIN_REGISTER_SHARE = 95.0
+TIE_CELL = re.compile(r"^TIE(LO|HI)")
+SPARE_LIST = "spares_used.tsv"
 
 
 class Bench:
     """The project's bench built once around the RTL, run once for each workload."""
 
-    def __init__(self, check, rtl_files=None, bench_files=None, bench_top=None, timeout=3600, folder=None):
+    def __init__(self, check, rtl_files=None, bench_files=None, bench_top=None, timeout=3600, folder=None,
+                 design_file=None):
         self.check = check
         self.timeout = timeout
         self.folder = folder or work_dir("rtl_bench")
         self.folder.mkdir(parents=True, exist_ok=True)
-        design = json.loads(need_file(ROOT / "design.json", "design description").read_text())
+        design = json.loads(need_file(design_file or ROOT / "design.json", "design description").read_text())
         bench = design.get("bench") or {}
         self.bench_top = bench_top or bench.get("top")
         self.bench_files = [need_file(ROOT / name if not str(name).startswith("/") else name, "bench file")
@@ -147,11 +150,42 @@ def split_path(name):
     return parts
 
 
-def annotation(check, netlist, saif, target, clock_ports=(), scope=SCOPE):
+def idle_registers(netlist):
+    """Registers whose clock pin is tied off, such as the spare flops that no change has used."""
+    tied = set()
+    for cell, pins in netlist.instances.values():
+        if TIE_CELL.match(cell):
+            tied.update(net for net in pins.values() if isinstance(net, str))
+    idle = set()
+    for name, (cell, pins) in netlist.instances.items():
+        clock = pins.get("CLK")
+        if REGISTER.match(cell) and (clock is None or clock in tied or str(clock).startswith("1'b")):
+            idle.add(name.lstrip("\\"))
+    return idle
+
+
+def spare_registers(path, netlist):
+    """RTL register names of the spare flops that a metal change put into use, from its list of used spares.
+
+    Each row of the list gives the RTL name first and the spare instance third. Rows for gates, pins and
+    chain links name no register that the netlist holds as a flop, so they are passed over.
+    """
+    flops = {name.lstrip("\\") for name, (cell, _) in netlist.instances.items() if REGISTER.match(cell)}
+    names = {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split("\t")
+        if len(words) < 3 or words[2] not in flops or not re.fullmatch(r"[\w.\[\]]+", words[0]):
+            continue
+        if names.setdefault(words[2], words[0]) != words[0]:
+            raise CannotRun(f"{path} gives {words[2]} two registers, {names[words[2]]} and {words[0]}")
+    return names
+
+
+def annotation(check, netlist, saif, target, clock_ports=(), scope=SCOPE, spares=None):
     """Write the RTL run's activity onto the netlist's register outputs, SRAM outputs and input ports.
 
     Each line reads 'PIN instance pin toggles_per_ns duty' or 'PORT name toggles_per_ns duty'.
-    Returns the SAIF's values, keyed by RTL path, for later lookups.
+    Returns the names of the registers left out because their clock is tied off.
     """
     duration, values = read_saif(saif)
     duration_ns = duration * saif_timescale_ns(saif)
@@ -161,20 +195,27 @@ def annotation(check, netlist, saif, target, clock_ports=(), scope=SCOPE):
     def rate(record, invert=False):
         return record.get("TC", 0) / duration_ns, record.get("T0" if invert else "T1", 0) / duration
 
-    lines, registers, matched, outputs = [], 0, 0, 0
+    idle = idle_registers(netlist)
+    spare_names = spares or {}
+    lines, registers, matched, outputs, unmatched, from_spares = [], 0, 0, 0, [], 0
     for name, (cell, pins) in netlist.instances.items():
         instance = name.lstrip("\\")
         path = "/".join(split_path(instance))
         if REGISTER.match(cell):
+            if instance in idle:
+                continue
             registers += 1
             pin = "QN" if "QN" in pins else "Q"
             record = values.get(f"{scope}/{path}/{pin}")
             invert = False
             if record is None:
                 # A register keeps its RTL name, with the cell type after a '$'; QN shows it inverted.
-                record = values.get(f"{scope}/{'/'.join(split_path(REGISTER_SUFFIX.sub('', instance)))}")
+                rtl_name = spare_names.get(instance) or REGISTER_SUFFIX.sub("", instance)
+                record = values.get(f"{scope}/{'/'.join(split_path(rtl_name))}")
                 invert = pin == "QN"
+                from_spares += record is not None and instance in spare_names
             if record is None:
+                unmatched.append(instance)
                 continue
             matched += 1
             toggles, duty = rate(record, invert)
@@ -183,10 +224,12 @@ def annotation(check, netlist, saif, target, clock_ports=(), scope=SCOPE):
             bits = pins.get("rd_out")
             for bit in range(len(bits) if isinstance(bits, list) else 1):
                 record = values.get(f"{scope}/{path}/rd_out[{bit}]")
-                if record is not None:
-                    outputs += 1
-                    toggles, duty = rate(record)
-                    lines.append(f"PIN {instance} rd_out[{bit}] {toggles:.6g} {duty:.6g}")
+                if record is None:
+                    unmatched.append(f"{instance}/rd_out[{bit}]")
+                    continue
+                outputs += 1
+                toggles, duty = rate(record)
+                lines.append(f"PIN {instance} rd_out[{bit}] {toggles:.6g} {duty:.6g}")
     ports = 0
     for port, direction in netlist.ports.items():
         record = values.get(f"{scope}/{port}")
@@ -195,13 +238,16 @@ def annotation(check, netlist, saif, target, clock_ports=(), scope=SCOPE):
             ports += 1
             toggles, duty = rate(record)
             lines.append(f"PORT {port} {toggles:.6g} {duty:.6g}")
-    share = 100.0 * matched / registers if registers else 0.0
-    check.say(f"activity of {matched} of {registers} registers ({share:.1f}%), {outputs} SRAM outputs and "
-              f"{ports} input ports taken from the RTL run")
-    if share < MIN_REGISTER_SHARE:
-        raise CannotRun(f"only {share:.1f}% of the netlist's registers have a namesake in {saif}")
+    check.say(f"activity of {matched} of {registers} clocked registers ({from_spares} of them on spare flops), "
+              f"{outputs} SRAM outputs and {ports} input ports taken from the RTL run; {len(idle)} registers "
+              f"with a tied clock left out")
+
+    # Stop on a clocked register or SRAM output without a namesake, because the power session would guess it.
+    if unmatched:
+        listed = ", ".join(unmatched[:10]) + (f" and {len(unmatched) - 10} more" if len(unmatched) > 10 else "")
+        raise CannotRun(f"{len(unmatched)} clocked registers or SRAM outputs have no namesake in {saif}: {listed}")
     target.write_text("\n".join(lines) + "\n")
-    return values
+    return idle
 
 
 def saif_lines(path):

@@ -21,6 +21,7 @@ foreach cell [get_cells *] {
 
 # Set the register, SRAM output and input port activity
 set annotated 0
+set outputs [dict create]
 set stream [open $::env(CHECK_ACTIVITY)]
 while {[gets $stream line] >= 0} {
   set kind [lindex $line 0]
@@ -40,6 +41,7 @@ while {[gets $stream line] >= 0} {
       error "no pin $pin_name on $name"
     }
     set_power_activity -pins $pin -activity [expr {$toggles * $period}] -duty $duty
+    dict set outputs "$name $pin_name" $pin
   } elseif {$kind eq "PORT"} {
     lassign $line kind name toggles duty
     set_power_activity -input_ports [get_ports $name] -activity [expr {$toggles * $period}] -duty $duty
@@ -50,3 +52,20 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 puts "ACTIVITY annotated $annotated"
+
+# Read back every output set above and every register output in use
+foreach register [all_registers -cells] {
+  foreach pin [get_pins -of_objects $register] {
+    if {[get_property $pin direction] eq "output" && [$pin net] ne "NULL"} {
+      dict set outputs "[string map {\\ {}} [get_full_name $register]] [get_property $pin lib_pin_name]" $pin
+    }
+  }
+}
+set unset 0
+dict for {name pin} $outputs {
+  if {[lindex [get_property $pin activity] 2] ne "user"} {
+    puts "ACTIVITY unset $name"
+    incr unset
+  }
+}
+puts "ACTIVITY unset_count $unset"

@@ -7,8 +7,8 @@ import re
 from pathlib import Path
 
 import activity
-from checklib import (PLATFORM, ROOT, CannotRun, Check, Netlist, lef_files, liberty_files, need_file, need_tool,
-                      rc_rules, run_tool, tcl_list, work_dir)
+from checklib import (MACROS, PLATFORM, ROOT, CannotRun, Check, Netlist, lef_files, liberty_files, need_file,
+                      need_tool, rc_rules, result_lines, run_tool, tcl_list, work_dir)
 
 MIN_RATIO = 1.25
 WORKLOADS = {"sustained": "+test=sustained_workload", "virus": "+test=virus"}
@@ -39,12 +39,13 @@ def layout_environment(options, folder):
     return environment
 
 
-def standard_cell_power(check, environment, activity_file, label, folder, timeout):
+def standard_cell_power(check, environment, activity_file, idle, srams, label, folder, timeout):
     out = folder / label
     out.mkdir(exist_ok=True)
     text = run_tool(["openroad", "-no_init", "-no_splash", "-exit", HERE / "power.tcl"], out / "openroad.log", timeout,
                     env=environment | {"CHECK_ACTIVITY": str(activity_file), "CHECK_OUT": str(out)})
     annotated_pins(text, activity_file, label)
+    unset_outputs(check, text, idle, srams, label)
     report = json.loads(need_file(out / "power.json", "power report").read_text())
     groups = {name.lower(): float(values["total"]) for name, values in report.items()
               if isinstance(values, dict) and "total" in values}
@@ -61,6 +62,27 @@ def annotated_pins(text, activity_file, label):
     found = re.findall(r"^ACTIVITY annotated (\d+)$", text, flags=re.M)
     if not found or int(found[-1]) != lines:
         raise CannotRun(f"{label}: the power session set {found[-1] if found else 'no'} of {lines} activities")
+
+
+def unset_outputs(check, text, idle, srams, label):
+    """Make sure that every register output in use carries the RTL run's activity.
+
+    The SRAMs' Liberty has an arc from clk to rd_out, so the power analysis drops the activity set on the
+    read data and counts it as never switching. Those pins are counted and named in a note, not failed.
+    """
+    counts = re.findall(r"^ACTIVITY unset_count (\d+)$", text, flags=re.M)
+    listed = [words[1:] for words in result_lines(text, "ACTIVITY") if words[0] == "unset"]
+    if not counts or int(counts[-1]) != len(listed) or any(len(words) != 2 for words in listed):
+        raise CannotRun(f"{label}: unparsed list of the outputs that the power session left unset")
+    dropped = [name for name, pin in listed if name in srams]
+    if dropped:
+        check.say(f"note: {label}: {len(dropped)} SRAM read data pins keep no activity in the power analysis, "
+                  "so the logic behind the read data is counted low in both workloads")
+    unset = [f"{name}/{pin}" for name, pin in listed if name not in idle and name not in srams]
+    if unset:
+        names = ", ".join(unset[:10]) + (f" and {len(unset) - 10} more" if len(unset) > 10 else "")
+        raise CannotRun(f"{label}: {len(unset)} register or SRAM outputs have no activity from the RTL run, so "
+                        f"the power analysis would guess it: {names}")
 
 
 def annotation_share(text):
@@ -83,13 +105,24 @@ def main(check):
     parser.add_argument("--rtl", nargs="+", help="design files in place of design.json's")
     parser.add_argument("--bench", nargs="+", help="bench files in place of design.json's")
     parser.add_argument("--bench-top", help="bench top in place of design.json's")
+    parser.add_argument("--design", default=str(ROOT / "design.json"),
+                        help="design description that gives the bench and the clock periods")
+    parser.add_argument("--spares", help="list of the spare flops that a metal change used, with their RTL names "
+                        f"(else {activity.SPARE_LIST} beside the netlist, if there is one)")
     parser.add_argument("--timeout", type=int, default=7200)
     options = parser.parse_args()
     need_tool("openroad")
     folder = work_dir("power_ratio")
 
     netlist = Netlist(need_file(options.netlist, "netlist"), options.top)
-    bench = activity.Bench(check, options.rtl, options.bench, options.bench_top, options.timeout)
+    srams = {name.lstrip("\\") for name, (cell, _) in netlist.instances.items() if cell in MACROS}
+    spare_list = Path(options.spares) if options.spares else Path(options.netlist).parent / activity.SPARE_LIST
+    spares = {}
+    if options.spares or spare_list.is_file():
+        spares = activity.spare_registers(need_file(spare_list, "list of used spares"), netlist)
+        check.say(f"{len(spares)} spare flops carry RTL registers, from {spare_list}")
+    bench = activity.Bench(check, options.rtl, options.bench, options.bench_top, options.timeout,
+                           design_file=options.design)
     environment = layout_environment(options, folder)
     if "CHECK_SPEF" not in environment:
         check.say("note: no layout given, so wires carry no capacitance")
@@ -101,8 +134,9 @@ def main(check):
     for workload, plusarg in WORKLOADS.items():
         saif, window = bench.activity(workload, [plusarg])
         activity_file = folder / f"{workload}.activity"
-        activity.annotation(check, netlist, saif, activity_file, bench.clock_ports)
-        power[workload] = standard_cell_power(check, environment, activity_file, workload, folder, options.timeout)
+        idle = activity.annotation(check, netlist, saif, activity_file, bench.clock_ports, spares=spares)
+        power[workload] = standard_cell_power(check, environment, activity_file, idle, srams, workload, folder,
+                                              options.timeout)
         check.figure(f"power_{workload}_cells_mw", power[workload] * 1e3)
     if power["sustained"] <= 0:
         raise CannotRun("the sustained run draws no standard-cell power")

@@ -90,6 +90,10 @@ check-cases:
 		$(CHECKS_CASES)/power_toggle.v --rtl $(CHECKS_CASES)/power_toggle.v \
 		--bench $(CHECKS_CASES)/power_same_load_tb.sv --bench-top power_same_load_tb \
 		--sdc $(CHECKS_CASES)/power_same_load.sdc)
+	$(call expect_fail,power_spare_unlisted,$(CHECKS_PYTHON) $(CHECKS)/check_power_ratio.py \
+		$(CHECKS_CASES)/power_spare.v --rtl $(CHECKS_CASES)/power_spare_rtl.sv \
+		--bench $(CHECKS_CASES)/power_spare_tb.sv --bench-top power_spare_tb \
+		--sdc $(CHECKS_CASES)/power_same_load.sdc)
 	@$(CHECKS_PYTHON) $(CHECKS_CASES)/timing_model_late_clock.py $(CHECKS_STAGES)/views/quilotoa_rtx_SS.lib \
 		$(CHECKS_DIR_CASES)/timing_model_late_clock_SS.lib
 	$(call expect_fail,timing_model_late_clock,$(CHECKS_PYTHON) $(CHECKS)/check_timing_model.py $(FINAL_DEF) \
