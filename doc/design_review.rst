@@ -24,7 +24,15 @@ registers on different edges, a snapshot's acknowledge on each clearing edge
 of the handshake resets, a drop beside a STATUS read, a ring reset during a
 core reset, each reset alone in mid-traffic and the first access after each
 reset. The outcomes of both revisions are in the interface description
-(Register ring, Resets, Where requests meet).
+(Register ring, Resets, Where requests meet). Rows 38 to 49 come from a
+review of the 950 MHz grade's plan before its layout, from the requirements,
+the specification and the plan alone. It worked the budgets at 1.052 ns: the
+SRAM read cycle, the insert, the pending searches, the ready inputs and port
+registers, the clock tree to the eight SRAMs, power and IR drop, and hold at
+FF. It found the port budget arithmetic, the output paths, the insertion cap,
+FF setup, IR drop, the SRAM power scaling, the goals in cycles, scan and ring
+timing, reset timing, the instance count and the routing layers sound. The
+grade's runs are in its run record (``runs/grade_950.rst``).
 
 The bench runs named in the last column are those of the top-level testbench
 (``+test=NAME``). The self-test of the reference model is
@@ -376,3 +384,108 @@ The bench runs named in the last column are those of the top-level testbench
      - Corrected in the interface description (Revisions, Resets, Where
        requests meet) and the specification (Register ring, Resets).
      - Documents
+   * - 38
+     - 950 MHz grade. The read cycle: 240 ps of SRAM clock-to-output plus
+       the 857 ps that the worst read path takes at 850 MHz arrive at
+       1,097 ps against 1,017 ps required, 80 ps short, and the plan has no
+       measure for it.
+     - Serious
+     - Synthesis runs afresh at 1.052 ns, so the read cones are mapped and
+       sized for the grade's period, with SLVT where it pays (11.3% of
+       instances after synthesis, 35% allowed). The worst read path meets
+       at +21.4 ps at sign-off. The SRAM clocks stay balanced with the
+       registers, since no useful skew was needed. An RTL change was not
+       needed.
+     - Run ``grade_second``, func setup at SS by class; sign-off run
+       ``signoff_950b``
+   * - 39
+     - 950 MHz grade. The read cycle rests on the SRAMs' typical view with
+       a 10% derate. A macro that slowed like the cells (1.33 times from TT
+       to SS) would take 290 ps and leave 50 ps less.
+     - Moderate
+     - No change. The derate stays as for the 850 MHz part, and every
+       timing figure through the SRAMs is marked an estimate. The grade's
+       margin on the read cycle (+21.4 ps) does not cover a 1.33 times
+       slower macro, which the integration notes say.
+     - Integration notes, Estimates and gaps
+   * - 40
+     - 950 MHz grade. Only the worst class was known. Every class with less
+       than 124 ps of setup slack at 850 MHz (insert, pending searches,
+       arbiters, reset fan-out, clock gate enables) fails at 1.052 ns unless
+       implementation recovers it.
+     - Moderate
+     - Synthesis at the grade's period recovers them. The worst path of
+       each class at 950 MHz is in the grade's run record, and none is
+       below +20.0 ps at SS.
+     - ``make grade-paths`` on run ``grade_second``
+   * - 41
+     - 950 MHz grade. A netlist synthesized for a shorter period grows, so
+       52% starting utilization cannot hold exactly on the fixed outline.
+     - Moderate
+     - The outline wins, because the grade is a drop-in. The grade's
+       scan-inserted netlist takes 9,477 um2 against the base's 9,303, and
+       starts at 52.5%, inside the check's 52 +/- 0.5%.
+     - ``check-utilization`` on the grade
+   * - 42
+     - 950 MHz grade. The drop-in needs the same mean clock arrival as the
+       850 MHz part, since the partners are clocked at it. A tree that
+       delays the registers to help the read cycle would move it.
+     - Moderate
+     - The tree is built as for the 850 MHz part, with no skew on purpose,
+       and the mean arrival at each corner is reported beside the 850 MHz
+       figures in the integration notes.
+     - ``check-clock`` on the grade
+   * - 43
+     - 950 MHz grade. ``window_ready`` has 542 ps inside and drives about 50
+       load enables, and a port register 52.6 ps early takes more from it.
+     - Moderate
+     - Port registers stay on their own branches balanced to the mean, and
+       the port paths are timed by interface at SS and FF.
+     - ``make grade-ports``, ``check-clock`` on the grade
+   * - 44
+     - 950 MHz grade. The plan's SRAM power (38.65 mW) is twice the stated
+       19.2 mW, and the split decides the standard-cell power ratio.
+     - Moderate
+     - No fault in the design. Sign-off counts the stated access power
+       (21.44 mW on the grade) and the SRAMs' Liberty power on top, which
+       the IR drop record already gives. The ratio is taken from the
+       standard cells' own power by ``check-power-ratio``, never by
+       subtraction.
+     - ``check-power-ratio`` and sign-off's power on the grade
+   * - 45
+     - 950 MHz grade. The period does not enter hold, but the repair does,
+       and hold is required at SS as well as FF.
+     - Low
+     - Hold is repaired at SS and FF as for the 850 MHz part, and sign-off
+       checks both.
+     - Sign-off run ``signoff_950b``, hold at every corner
+   * - 46
+     - 950 MHz grade. The clock crossings and the reset pins keep a maximum
+       delay of 1.176 ns, which is no longer one core period.
+     - Low
+     - The grade's constraints bound them at 1.052 ns in both modes (run
+       ``grade_second``). Run ``grade_first`` still had 1.176 ns.
+     - Grade constraints; sign-off's timing of the crossings
+   * - 47
+     - 950 MHz grade. The plan measured the port registers from the clock
+       edge, which insertion delay alone breaks.
+     - Low
+     - The target is 52.6 ps from the mean arrival at every corner, as the
+       specification says.
+     - Specification, 950 MHz grade
+   * - 48
+     - 950 MHz grade. The partners' budgets were scaled with the period,
+       although their clock-to-output and the top level's wires do not
+       scale.
+     - Low
+     - The grade's budgets are the locked limits. The integration notes
+       tell the top level that its partners must meet them.
+     - Integration notes, 950 MHz grade
+   * - 49
+     - 950 MHz grade. REV reads 2 on the grade, so software cannot tell it
+       from the 850 MHz revision 2.
+     - Low
+     - No RTL change, since the grade carries revision 2's logic and REV
+       numbers metal revisions. The interface description says that the
+       grade is known from the NIC and how later REV values are taken.
+     - Interface description, Revisions

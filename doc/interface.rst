@@ -396,6 +396,14 @@ revisions 1 and 2 answer status 0 with their number in bits 7:0 and 0 above.
 A write to REV returns status 3 and has no effect. The revisions differ only
 where this section and Resets say so.
 
+The 950 MHz grade carries revision 2's logic, so REV reads 2 on it too and
+the ring behaves exactly as revision 2 does. REV numbers the metal revisions
+of one layout, and the grade is a layout of its own, so it cannot tell the
+grade from the 850 MHz revision 2. The NIC knows which part it was built
+with, and software must take the grade from there. A later metal change of
+either part takes the next REV value that neither part has used, so that a
+REV value never names two different logics.
+
 In revision 1, STATUS bit 2 (DROPPED) tells you that a reset of the core
 dropped a core access. The node sets it when an access that was due to stay
 pending is found cleared: bit 1 was set with no acknowledge arriving, or a

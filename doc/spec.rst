@@ -981,6 +981,80 @@ Targets
    * - Size
      - About 50,000 instances at ``LANES = 4``
 
+950 MHz grade
+-------------
+
+The 950 MHz grade is a faster part for the same slot of the NIC floorplan.
+It carries revision 2's logic, that is the base RTL with both metal
+revisions' changes, so REV reads 2 on it as on revision 2. The grade is
+synthesized and laid out afresh at its own period on the base's outline, pin
+plan, bumps and M8/M9 grid, with the same floorplan rules, spare cells and
+16 scan chains. Its sign-off configuration is ``quilotoa_rtx_950``.
+
+Only the core clock's period and what follows from it differ from the
+850 MHz part:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - 850 MHz
+     - 950 MHz grade
+     - Derivation
+   * - ``clk`` period in ``func``
+     - 1.176 ns
+     - 1.052 ns
+     - 1 / 950 MHz
+   * - NACK records, external
+     - 0.59 ns
+     - 0.528 ns
+     - Same share of the period (50.2%)
+   * - Trim notices, external
+     - 0.53 ns
+     - 0.475 ns
+     - Same share (45.1%)
+   * - Bursts, external
+     - 0.47 ns
+     - 0.421 ns
+     - Same share (40.0%)
+   * - Window updates, external
+     - 0.53 ns
+     - 0.475 ns
+     - Same share (45.1%)
+   * - Scan ports in ``func``
+     - 0.470 ns
+     - 0.421 ns
+     - 40% of the period
+   * - Clock crossings and reset pins, maximum delay
+     - 1.176 ns
+     - 1.052 ns
+     - One core period
+   * - Port registers from the mean arrival
+     - 59 ps
+     - 52.6 ps
+     - 5% of the period
+   * - Access power of each 256x128 and 256x64 SRAM
+     - 3.0 and 1.8 mW
+     - 3.35 and 2.01 mW
+     - Times 950 / 850 at a fixed energy an access (estimates)
+
+The internal figures become 1.052 - 0.528 - 0.035 = 0.489 ns for NACK
+records, 0.542 ns for trim notices and window updates, and 0.596 ns for
+bursts. The read cycle has 1.052 - 0.035 - 0.24 = 0.777 ns after the SRAM
+clock-to-output, against about 0.9 ns at 850 MHz. The ring (4.0 ns), scan
+shift at 100 MHz on both clocks, the drivers and loads, the IR drop limit,
+the routing layers, the instance ceiling, the throughput and first-burst
+goals (counted in core cycles, so the grade moves 950 / 850 times the
+traffic) and the outline are unchanged. So are the insertion delay and skew
+limits of the clock tree, the SLVT cap, the starting utilization and the
+power ratio.
+
+The partners of the four core interfaces must meet the grade's external
+budgets, which are 10.5% shorter than the 850 MHz ones. The top level sees
+the same pins, the same LEF outline and the same clock insertion target, and
+must run the grade's clock at 1.052 ns.
+
 Metal-only changes
 ------------------
 
