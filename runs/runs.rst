@@ -284,3 +284,40 @@ what changed.
      - 0
      - 0
      - 18,550
+   * - ``grade_first``
+     - the 950 MHz grade from synthesis to the final database, crossing and
+       reset pin bounds still at 1.176 ns (record ``runs/grade_950.rst``)
+     - +29.6 (router)
+     - 0
+     - +10.5 (router)
+     - 2 tracks
+     - 0
+     - 18,796
+   * - ``grade_second``
+     - the 950 MHz grade with the crossings and reset pins bounded at
+       1.052 ns, the grade's database (final DEF 0b77d20538a2)
+     - +20.0 (router)
+     - 0
+     - +9.9 (router)
+     - 2 tracks
+     - 0
+     - 18,813
+   * - ``signoff_950``
+     - whole sign-off of ``grade_second``: every timing, power, IR and
+       layout check passed; the bench, coverage, mutants and gate
+       simulations failed on the random run at 1.052 ns, a bench fault
+     - +21.4
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 18,664
+   * - ``signoff_950b``
+     - the same database with revision 2's corrected bench, whole sign-off
+       with ``--record``
+     -
+     -
+     -
+     -
+     -
+     -
