@@ -106,9 +106,10 @@ model:
 # sustained workload, then the project's own checks, on the base, on the
 # metal changes, revisions 1 and 2, and on the 950 MHz grade
 #
-# Two whole runs fit in memory side by side, so revision 2's waits for the
-# base's and the grade's for revision 1's, and each runs beside the other
-# pair's sustained runs and checks.
+# Two whole runs fit in memory side by side, but not beside two more
+# sustained runs and checks, so revision 2's waits for the base's and the
+# grade's for revision 2's. Each runs beside the sustained runs and checks
+# of the designs before it.
 # SIGNOFF_OPTIONS passes options such as --release to every whole run.
 SIGNOFF_THREADS ?= 7
 SIGNOFF_OPTIONS ?=
@@ -140,7 +141,7 @@ signoff-eco2: signoff-eco2-run
 	$(MAKE) eco2-ir-signoff-sustained
 	$(MAKE) eco2-checks
 
-signoff-950-run: | signoff-eco-run
+signoff-950-run: | signoff-eco2-run
 	$(MAKE) grade-signoff-run
 
 signoff-950: signoff-950-run
