@@ -135,7 +135,7 @@ power (total less SRAMs) of the same databases:
      - Sign-off
    * - Base
      - 24.78 / 16.36 (1.515)
-     - see the release record
+     - 22.65 / 13.95 (1.624)
      - 28.03 / 14.63 (1.916)
      - 19.58 / 12.74 (1.537)
    * - Revision 1
@@ -155,7 +155,9 @@ power (total less SRAMs) of the same databases:
      - 22.67 (virus, ``signoff_950b``)
 
 The base's figures before the fix come from release 1.4's own run of the
-unchanged check, which was not repeated here. Revision 1's corrected figures
+unchanged check, which was not repeated here, and after it from run
+``release_1_5``, which gave the same corrected figures as here for revision 1,
+revision 2 and the grade. Revision 1's corrected figures
 come from the power session alone, with the corrected activity files.
 Revision 2's and the grade's come from the committed check, run with the
 command lines of ``make eco2-checks`` on the database of run ``release_1_4``

@@ -1,11 +1,50 @@
 Releases
 ========
 
-Each release of Quilotoa-RTX up to 1.4 was rebuilt from a clean checkout of
+Each release of Quilotoa-RTX up to 1.5 was rebuilt from a clean checkout of
 its commit and signed off there. Releases 1.0, 1.1 and 1.2 still rebuild from
 their own checkouts. The runs are named as in the table of runs, and each
 release has its own record beside this one with its setup and verdicts. The
 newest release comes first.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit f4d76e9, and its release run is ``release_1_5``
+(record Release 1.5, ``runs/release_1_5.rst``). The runs ``grade_first``,
+``grade_second``, ``signoff_950`` and ``signoff_950b`` came before it, and
+``signoff_950b`` judged the grade's database.
+
+The release has four designs. Revisions 0, 1 and 2 are those of release 1.4
+at 850 MHz, and revision 2 is still the one handed off. The 950 MHz grade is
+revision 2's logic synthesized and laid out afresh at a 1.052 ns core period
+on the same outline, pins, bumps and grid, with the port budgets and the
+crossing bounds scaled to the period (record ``runs/grade_950.rst``, design
+review rows 38 to 49). Revision 2's bench gained a case that catches a
+withheld SNAP arming the snapshot copy, and a correction of its burst
+contents check for a drain that overtakes a record, which the grade's
+random run had failed on. ``check-power-ratio`` now matches every register
+and used spare flop (record ``runs/power_ratio_rev2.rst``).
+
+A clean checkout of commit f4d76e9, with an empty build folder and an empty
+home folder, ran ``make signoff SIGNOFF_OPTIONS=--release``. It rebuilt the
+three revisions of release 1.4 and the grade, and signed off all four as
+release runs, each with its sustained workload and its project checks. Each
+passed its record check (28 of 28 figures)::
+
+   SIGNOFF PASS quilotoa_rtx: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS quilotoa_rtx_eco1: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS quilotoa_rtx_eco2: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS quilotoa_rtx_950: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The routed databases of revisions 0, 1 and 2 kept their sha256
+(724254f0efde, c5a77b89bb89 and 1f186630deb2), and the grade's
+(0b77d20538a2) is that of ``signoff_950b``. ``make signoff`` took 87
+minutes. ``make handoff``, ``make handoff-rev1``, ``make handoff-base`` and
+``make handoff-950`` packaged revisions 2, 1 and 0 and the grade, and
+``make handoff-cases`` refused all three bad packages. ``signoff/pending``
+did not exist. When the release was recorded, the commits after f4d76e9
+changed only documents and records.
 
 Release 1.4
 -----------

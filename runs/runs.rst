@@ -314,10 +314,21 @@ what changed.
      - 18,664
    * - ``signoff_950b``
      - the same database with revision 2's corrected bench, whole sign-off
-       with ``--record``
-     -
-     -
-     -
-     -
-     -
-     -
+       with ``--record`` (SIGNOFF PASS, 29 passed)
+     - +21.4
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 18,664
+   * - ``release_1_5``
+     - ``make signoff SIGNOFF_OPTIONS=--release`` from a clean checkout of
+       commit f4d76e9: revisions 0 to 2 and the 950 MHz grade rebuilt, each
+       signed off with ``--release`` (SIGNOFF PASS, 30, 31, 31 and 30
+       passed), its sustained workload and the project's checks
+     - +44.1, +21.4 for the grade
+     - 0
+     - +9.4 (FF), +10.3 (FF) for the grade
+     - 0
+     - 0
+     - 18,550 and 18,664
