@@ -10,23 +10,26 @@ registers over the ring on its south edge. The ports and the record formats
 are given in the Quilotoa-RTX interface, and this guide adds what you need to
 place, feed, clock and test the block in the NIC top level.
 
-You receive release 1.4, revision 2. Revision 0 is the base layout, with 56
-clusters of spare cells. Revision 1 is a metal-only change of it that adds
-REV and STATUS bit 2 on the register ring. Revision 2 is a second metal-only
-change, laid on revision 1, that registers the core's ready for the ring's
-status decisions, withholds a launch from a core that is not ready, keeps
-the core's snapshot shut during a core reset and makes REV read 2 (see
-Register ring). All three were built by ``make signoff`` from a clean
-checkout of commit 80813bb (run ``release_1_4``), and the whole sign-off run
-of each revision there gave SIGNOFF PASS as a release run. Their routed databases
-(``6_final.def``, sha256 724254f0efde for revision 0, c5a77b89bb89 for
-revision 1 and 1f186630deb2 for revision 2) are those of the recorded runs
-``signoff_spares``, ``signoff_eco1`` and ``signoff_eco2``. The figures below
-were measured on revision 2's database in run ``signoff_eco2``, in the
-project's checks of its development build (``make eco2-checks``), or by the
-report that they name on the same database. Where a figure equals that of
-revision 1 in run ``release_1_3``, the text says so. Figures that rest on the
-SRAMs' typical-only views are estimates and are marked so.
+You receive revision 2, which release 1.5 hands off as it was released in 1.4.
+Release 1.5 also adds a 950 MHz grade of revision 2's logic (see 950 MHz
+grade). Revision 0 is the base layout, with 56 clusters of spare cells.
+Revision 1 is a metal-only change of it that adds REV and STATUS bit 2 on the
+register ring. Revision 2 is a second metal-only change, laid on revision 1,
+that registers the core's ready for the ring's status decisions, withholds a
+launch from a core that is not ready, keeps the core's snapshot shut during a
+core reset and makes REV read 2 (see Register ring). All four were built by
+``make signoff`` from a clean checkout of commit f4d76e9 (run
+``release_1_5``), and the whole sign-off run of each gave SIGNOFF PASS as a
+release run. The routed databases of revisions 0, 1 and 2 (``6_final.def``,
+sha256 724254f0efde, c5a77b89bb89 and 1f186630deb2) are those of release 1.4
+and of the recorded runs ``signoff_spares``, ``signoff_eco1`` and
+``signoff_eco2``, and the grade's (0b77d20538a2) is that of run
+``signoff_950b``. The figures below were measured on revision 2's database
+in run ``signoff_eco2``, in the project's checks of its development build
+(``make eco2-checks``), or by the report that they name on the same
+database. Where a figure equals that of revision 1 in run ``release_1_3``,
+the text says so. Figures that rest on the SRAMs' typical-only views are
+estimates and are marked so.
 
 Release 1.4 has the RTL, outline, pin plan, port budgets, bumps, grid and
 constraints of release 1.3, and its revisions 0 and 1 are those of release
@@ -47,6 +50,12 @@ constraints of release 1.3, and its revisions 0 and 1 are those of release
   existing leaf ``clknet_leaf_13_ring_clk``, and revision 2 splices the
   three spare flops of revisions 1 and 2 into scan chain 15 (see Scan and
   test).
+
+Revision 2 closes the status race (Quilotoa-RTX design review, row 29), the
+snapshot taken in a core reset (row 30), the launch into a core that is not
+ready (row 34), the false drop of a split reset (row 35) and the registers of
+revisions 1 and 2 left off the scan chains (row 36). Revisions 0 and 1 are
+unchanged, so each keeps the faults of its own logic.
 
 Releases 1.0 (commit 2a4ab5f), 1.1 (commit ae94bf8) and 1.2 (commit
 f6eb9a0) can still be rebuilt from their commits. Release 1.3 is commit
@@ -715,7 +724,9 @@ touch.
    * - ``views/quilotoa_rtx_func.sdc``, ``views/quilotoa_rtx_shift.sdc``
      - Constraints of the two modes, written with the tree built and the
        clocks propagated, so that the port delays refer to a register pin at
-       the mean clock arrival
+       the mean clock arrival. The shift constraints name the core and ring
+       registers in full for the core-to-ring bound, so the shift file is
+       about 1.9 MB.
 
 You time the functional mode with the functional models and the shift mode
 with the shift models. Each model's port arcs (setup and hold at the inputs,
@@ -932,6 +943,287 @@ by up to about 4.2 mW.
 
    Static drop of the sustained workload (run ``release_1_4``, revision 2).
 
+Release 1.4 targets and results
+-------------------------------
+
+The table gives every target of the block with the figures of revisions 0
+and 2. Every figure comes from run ``release_1_4`` at commit 80813bb, from
+the sign-off reports of revisions 0 and 2, their sustained runs or the
+project check that its row names, run on the same routed databases. The hold
+buffers, the ``scan_en`` figures and the spare distances come from the
+reports that their rows name, run on the same databases in the development
+build. Figures that rest on the SRAMs' typical-only models (timing of paths
+through them, their power) are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 20 20 18
+
+   * - Target
+     - Limit
+     - Revision 0
+     - Revision 2
+     - Source
+   * - Core clock ``clk`` at 850 MHz, setup at SS (``func``)
+     - slack at least 0 (bar for release 1.3: +30 ps)
+     - +44.1 ps
+     - +44.1 ps
+     - sign-off, slack
+   * - Scan shift at 100 MHz, setup at SS (``shift``)
+     - slack at least 0
+     - +968 ps
+     - +968 ps
+     - sign-off, slack
+   * - Hold, both modes, all corners
+     - slack at least 0
+     - +9.5 ps (FF)
+     - +9.4 ps (FF)
+     - sign-off, slack
+   * - ``scan_en`` to every scan flop and clock gate (``shift``)
+     - slack at least 0
+     - setup +5,458 ps (SS), hold +22.0 ps (FF)
+     - setup +5,458 ps (SS), hold +21.4 ps (FF)
+     - ``make scan-enable-report``
+   * - Hold buffers
+     - at most 1,760 (release 1.2 plus 10%)
+     - 1,606
+     - 1,606 (the changes add no cell)
+     - ``make hold-report``
+   * - Instances
+     - about 50,000 (ceiling 100,000)
+     - 62,408 after synthesis, 70,519 placed
+     - the same 70,519 placed
+     - sign-off, size and placement
+   * - Spare cells
+     - about 1% of the standard cells, a whole cluster within 20 um of
+       every cell
+     - 1,008 cells, 98.8 um2 (0.96%), within 18.0 um
+     - 69 gates and 3 flops used by revisions 1 and 2, 936 left
+     - floorplan and scan check, ``runs/eco1.rst``
+   * - Metal change against the database below it
+     - no cell added, removed, moved or resized, no layer above M5
+     - the base, not a metal change
+     - no cell changed, 43 nets rerouted on M1 to M5, V5 to M9 unchanged
+       (revision 1: 97 nets)
+     - sign-off, frozen
+   * - Equal to its RTL
+     - proved
+     - the base RTL
+     - revision 2's patched RTL
+     - sign-off, rtl and equiv
+   * - Clock insertion delay, ``clk``, every corner
+     - at most 350 ps
+     - 252 (SS), 190 (TT), 156 ps (FF)
+     - 252 (SS), 190 (TT), 156 ps (FF)
+     - ``check-clock``
+   * - Clock skew over register and SRAM clock pins, ``clk``
+     - at most 80 ps
+     - 24.2 (SS), 21.1 (TT), 19.6 ps (FF)
+     - 24.2 (SS), 21.1 (TT), 19.6 ps (FF)
+     - ``check-clock``
+   * - Port registers from the mean clock arrival
+     - at most 59 ps
+     - 13.0 (SS), 10.1 (TT), 8.5 ps (FF)
+     - 13.1 (SS), 10.1 (TT), 8.5 ps (FF)
+     - ``check-clock``
+   * - Static IR drop at the virus power, per rail
+     - at most 2.5% (3% at 1.2 times)
+     - VDD 1.12% (7.8 mV), VSS 1.02% (7.2 mV)
+     - VDD 1.12% (7.8 mV), VSS 1.02% (7.2 mV)
+     - sign-off, ir
+   * - Power of the virus run, SRAMs included
+     - reported
+     - 58.3 mW (SRAMs 38.7 mW, an estimate)
+     - 58.3 mW (SRAMs 38.7 mW, an estimate)
+     - sign-off, power
+   * - SRAM accesses in the virus window
+     - every SRAM each cycle
+     - 100% for each of the eight
+     - 100% for each of the eight
+     - sign-off, bench
+   * - Virus standard-cell power against the sustained run's
+     - at least 1.25 times
+     - 1.515 (24.78 against 16.36 mW)
+     - 1.524 (24.50 against 16.07 mW)
+     - ``check-power-ratio``
+   * - Sustained workload: power and static IR drop
+     - reported beside the virus
+     - 51.4 mW (standard cells 12.7, SRAMs 38.6, estimates), IR drop VDD 1.04% (7.3 mV), VSS 0.93% (6.5 mV)
+     - 51.4 mW (standard cells 12.7, SRAMs 38.6, estimates), IR drop VDD 1.04% (7.3 mV), VSS 0.93% (6.5 mV)
+     - sign-off, power and ir with ``-D workload=sustained``
+   * - Hand-off timing models against flat timing
+     - within 5 ps
+     - within 1.12 ps, both modes, SS, TT and FF
+     - within 1.13 ps, both modes, SS, TT and FF
+     - ``check-timing-model``
+   * - SLVT share of instances
+     - at most 35%
+     - 9.15%
+     - 9.15%
+     - ``check-vt-share``
+   * - Starting utilization
+     - 52%
+     - 52.11%
+     - 52.11%
+     - ``check-utilization``
+   * - Die area at RTL freeze
+     - at most 34,911 um2
+     - 34,911 um2 (208.548 x 167.400 um)
+     - the same
+     - sign-off, goals
+   * - Sustained workload
+     - at least 1,000 events and 500 bursts per 1,000 cycles
+     - 1,000 and 562
+     - 1,000 and 562
+     - sign-off, bench
+   * - First burst to an idle connection
+     - at most 16 cycles
+     - 12 cycles
+     - 12 cycles
+     - sign-off, bench
+   * - Line and branch coverage
+     - at least 90%
+     - 100%, 99.7%
+     - 100%, 99.7%
+     - sign-off, coverage
+   * - Mutants caught, all and control
+     - the sign-off bars
+     - 100%, 100%
+     - 100%, 100%
+     - sign-off, mutants
+   * - DRC and router violations
+     - 0
+     - 0, 0
+     - 0, 0
+     - sign-off, drc and routing
+   * - Scan shift through all 16 chains
+     - every chain shifts
+     - 16 of 16 (423 to 750 flops)
+     - 16 of 16 (426 to 750 flops)
+     - ``check-scan-shift``
+   * - Control outputs known after reset
+     - none unknown
+     - none unknown (RTL and netlist)
+     - none unknown (RTL and netlist)
+     - ``check-fourstate``
+   * - Pins where the pin plan puts them
+     - every signal pin
+     - 320 of 320
+     - 320 of 320
+     - ``check-pin-plan``
+   * - Scan chain ends from their scan pins
+     - at most 60 um
+     - 43.6 um
+     - 43.6 um
+     - ``check-pin-plan --chains``
+
+950 MHz grade
+-------------
+
+The 950 MHz grade is revision 2's RTL at a core period of 1.052 ns,
+synthesized and laid out afresh on the outline, pin plan, bumps and power grid
+of the 850 MHz revisions. The sections Outline, Pins, and Power grid and bumps
+therefore hold for it as they stand. Its power grid stage writes the same bump
+feed points, and sign-off compares them with the committed ones. Its resets,
+register ring and scan protocol behave as revision 2's, but its cells, clock
+trees, scan chains and port timing are its own, so the measured figures of the
+other sections do not apply to it. Its sign-off figures are listed beside
+revision 2's in Quilotoa-RTX, Targets. REV reads 2 on the grade, as on
+revision 2, so the register ring does not tell the two apart.
+
+The grade's constraints differ from revision 2's in the core period, in
+the four core interfaces' budgets, which keep their share of the period, and
+in the maximum delay of the clock crossings and the reset pins, which stays
+one core period (1.052 ns). The ring, the scan ports in ``shift`` and
+``scan_en`` keep their 4.0 ns at 10 ns. The functional ports keep their
+``func`` budgets in ``shift``.
+
+.. list-table:: What differs in the grade
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Revision 2
+     - 950 MHz grade
+   * - ``clk`` period in ``func``
+     - 1.176 ns
+     - 1.052 ns
+   * - NACK records, outside delay
+     - 590 ps
+     - 528 ps
+   * - Trim notices, outside delay
+     - 530 ps
+     - 475 ps
+   * - Bursts, outside delay
+     - 470 ps
+     - 421 ps
+   * - Window updates, outside delay
+     - 530 ps
+     - 475 ps
+   * - ``scan_in[14:0]``, ``scan_out[14:0]`` in ``func`` (40% of the period)
+     - 470.4 ps
+     - 420.8 ps
+   * - Port registers from the mean clock arrival, limit (5% of the period)
+     - 59 ps
+     - 52.6 ps
+   * - Clock crossings and reset pins, maximum delay
+     - 1.176 ns
+     - 1.052 ns
+   * - Stated SRAM access power, list and state SRAM
+     - 3.0 and 1.8 mW
+     - 3.35 and 2.01 mW
+
+The grade's clock tree is built as for the 850 MHz part, with no skew on
+purpose, but its cells are its own, so its arrivals are too. You must clock
+the partners of the four core interfaces at the grade's mean arrival at its
+port registers, which is about 16 ps earlier at SS than revision 2's, and
+balance the top level's tree with the grade's own views. The figures below
+come from the project's checks on the grade's database in the development
+build (run ``grade_second``), and are measured from the clock pin without
+the analysis derates.
+
+.. list-table:: What the top level sees on the grade
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``clk`` insertion delay, latest sink
+     - 237.5 ps
+     - 177.4 ps
+     - 144.6 ps
+   * - ``clk`` skew
+     - 24.6 ps
+     - 18.5 ps
+     - 16.6 ps
+   * - Mean arrival, all sinks (revision 2)
+     - 225.5 ps (241.1)
+     - 167.8 ps (180.4)
+     - 135.9 ps (146.5)
+   * - Mean arrival, 414 port registers (``make grade-ports``)
+     - 223.8 ps
+     - 166.4 ps
+     - 135.0 ps
+   * - Farthest port register from the mean of all sinks
+     - 8.5 ps
+     - 6.2 ps
+     - 5.0 ps
+
+Port paths of the grade at SS in ``func`` (``make grade-ports``), as slack
+against the grade's budgets: NACK inputs +105.5 ps, trim inputs +143.9 ps,
+``burst_ready`` +278.6 ps, ``window_ready`` +258.3 ps, and the outputs
++240.2 ps or more. Hold at every port is +13.4 ps or more at FF (trim
+inputs). The grade's hold buffers number 1,500 (revision 2: 1,606).
+
+The SRAM access power is scaled by 950/850 in both workloads. ``make
+handoff-950`` fills ``build/quilotoa_rtx_950/handoff/`` with the grade's
+views, in the same files and with the same manifest as revision 2's package.
+Your pattern tools must take the grade's chain order from
+``build/quilotoa_rtx_950/4_1_scan_chains.txt``, because its chains were
+stitched and ordered in its own layout.
+
 Estimates and gaps
 ------------------
 
@@ -964,7 +1256,190 @@ The following were not checked:
   extracted the routed database again with different settings, and its slack
   and clock figures rest on that second extraction.
 - The status race that revision 2 closes (Quilotoa-RTX design review, row
-  29) can't be shown in zero-delay simulation. A race model outside sign-off
-  (``make eco2-race-case``) covers one timing of it, in which the status
-  register sees the core reset one edge before the status byte. Revision 1
-  fails it and revision 2 passes.
+  29) can't be shown in zero-delay simulation, and the sign-off bench may
+  not reach inside the design. A race model outside sign-off (``make
+  eco2-race-case``) forces the synchronized reset and deposits the status
+  register. It covers one timing of the race, in which the status register
+  sees the core reset one edge before the status byte. Revision 1 fails it
+  and revision 2 passes.
+
+Building and checking
+---------------------
+
+The commands below build and check every design of the release. The
+sign-off command and the tools that they need are listed in Quilotoa-RTX,
+Building and testing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``signoff run signoff/quilotoa_rtx.toml --only lock,design,bench``
+     - The test command: the lock, the design description and the twelve
+       bench runs on the RTL (``signoff/quilotoa_rtx_eco1.toml`` and
+       ``signoff/quilotoa_rtx_eco2.toml`` for revisions 1 and 2, after
+       ``make eco-source`` and ``make eco2-source``)
+   * - ``make bench``
+     - The same with coverage and mutants, then ``make bench-random-start``
+   * - ``make bench-random-start``
+     - Four bench runs from eight random register start values of the RTL
+   * - ``make detail_place``
+     - Synthesis, floorplan, power grid, scan swap, global placement, scan
+       stitch, resize and detailed placement
+   * - ``make equivalence``
+     - Equivalence of the placed netlist with the RTL
+   * - ``make early``
+     - ``signoff run --early`` on the placed DEF
+   * - ``make floorplan-check``
+     - Floorplan and scan targets, after a bad case that must fail
+   * - ``make gds views``
+     - Clock tree with the scan chains ordered by leaf, routing, ECO, fill,
+       final database, GDS and the hand-off views (LEF, Liberty per corner
+       and mode, netlist, SPEF, SDC)
+   * - ``make eco``
+     - Revision 1 on the base's final database: the patched copy
+       (``make eco-source``), its synthesis (``make eco-synth``), the cones
+       on the spare masters, the mapping onto spares, the edits, the routing
+       of the changed nets and the final database; ``make eco-gds
+       eco-views`` add its GDS and hand-off views
+   * - ``make eco-bench``
+     - The lock, the design description and the twelve runs of revision 1's
+       patched testbench on its patched RTL
+   * - ``make eco-ring-report``
+     - The worst setup (SS) and hold (FF) path into each register that the
+       change touches, on the base and on revision 1
+   * - ``make eco2``
+     - Revision 2 on revision 1's final database (``make eco2-gds
+       eco2-views`` add its GDS and hand-off views)
+   * - ``make eco2-signoff``
+     - The whole sign-off run of revision 2
+   * - ``make eco2-checks``
+     - The project's checks on revision 2's database, the scan enable report
+       among them
+   * - ``make eco2-bench``
+     - The lock, the design description and the runs of revision 2's
+       patched testbench on its patched RTL
+   * - ``make eco2-ring-report``
+     - The worst setup (SS) and hold (FF) path into each register that the
+       changes touch and into the snapshot gate, on revisions 1 and 2
+   * - ``make eco2-race-case``
+     - Revision 2's bench with the status race model, which must fail on
+       revision 1's RTL and pass on revision 2's
+   * - ``make eco2-picture``
+     - The picture of revision 2's change, its rerouted nets over the placed
+       cells
+   * - ``make grade``
+     - The 950 MHz grade from revision 2's patched sources (``make
+       grade-source``) through synthesis, placement, clock tree and routing
+       to its final database, in ``build/quilotoa_rtx_950`` (``make
+       grade-gds grade-views`` add its GDS and hand-off views)
+   * - ``make grade-place``
+     - The grade through detailed placement, as CI runs it
+   * - ``make grade-early``, ``make grade-floorplan-check``, ``make
+       grade-equivalence``
+     - The early sign-off, the floorplan checks and the equivalence of the
+       placed netlist, on the grade
+   * - ``make grade-bench``
+     - The lock, the design description and the bench runs of revision 2 at
+       the grade's clock period
+   * - ``make grade-signoff``
+     - The whole sign-off run of the grade, its sustained workload and its
+       checks
+   * - ``make grade-checks``
+     - The project's checks on the grade's database, with the port registers
+       held to 52.6 ps of the mean arrival, and its ``scan_en`` report
+   * - ``make grade-ports``
+     - The clock arrival at the port registers and the port paths of the
+       grade
+   * - ``make signoff``
+     - Revisions 0 to 2 and the 950 MHz grade, two whole runs at a time. For
+       each, the whole sign-off run on the routed design, sign-off's power
+       and ir on the sustained workload, then the project's own checks
+       (``make checks``, ``make eco-checks``, ``make eco2-checks``, ``make
+       grade-checks``). Revision 2's whole run waits for the base's and the
+       grade's for revision 2's. ``SIGNOFF_OPTIONS=--release`` makes every
+       whole run a release run
+   * - ``make check-cases``
+     - Each project check on its bad case, which it must fail
+   * - ``make ir-signoff-sustained``
+     - ``signoff run`` with ``-D workload=sustained --only power,ir`` into
+       ``build/signoff/quilotoa_rtx-sustained``, failing when a check fails
+       or a figure is missing (``ir-signoff-virus`` does the same for the
+       virus)
+   * - ``make ir-report``
+     - Drop maps and per-rail figures of both workloads, from the whole
+       sign-off run and the sustained run
+   * - ``make handoff``
+     - The hand-off package of revision 2's signed-off database, with a
+       manifest of sums, refused when a view is missing or from another
+       database (``make handoff-cases`` shows both refusals on the base);
+       ``make handoff-rev1``, ``make handoff-base`` and ``make
+       handoff-950`` package revisions 1 and 0 and the grade in the same way
+   * - ``make port-report``
+     - The worst setup (SS) and hold (FF) path of each interface of the final
+       database, against an earlier report given as ``PORT_BEFORE``
+   * - ``make pin-table``
+     - The pin plan's table for the integration notes, generated from the plan
+   * - ``make hold-report``
+     - The hold buffers of the final database by endpoint class and by the
+       stage that inserted them, against sign-off's hold slack, then the scan
+       links' skew, SI hold and clock-to-Q, and the corner that needs each pad
+   * - ``make scan-enable-report``
+     - The ``scan_en`` tree, its arrival and slack at every SE pin in the
+       shift mode at SS and FF, and the worst capture path at the shift
+       clock, after a held-``scan_en`` case that it must refuse
+   * - ``make model``
+     - The Murphi models of the protocol (outside CI)
+   * - ``make ci``
+     - The bench, synthesis to detailed placement, equivalence, the early
+       sign-off and the floorplan checks of the base
+   * - ``.ci/run``
+     - What CI runs on every landing, which adds revision 1's and 2's
+       benches, revision 2's race case and the grade's placement, early
+       sign-off and floorplan checks
+
+``build/`` holds every output and is never committed.
+
+Documents and pictures
+----------------------
+
+- The Quilotoa-RTX specification (``doc/spec.rst``) gives the floorplan, the
+  spare cells, clocking, budgets, the RTL freeze and the procedure for a
+  metal-only change.
+- The Quilotoa-RTX interface (``doc/interface.rst``) gives the ports, record
+  formats, slot rules, the ring frame, registers and counters, and what
+  revisions 1 and 2 change.
+- The Quilotoa-RTX design review (``doc/design_review.rst``) holds the review
+  table, each finding with its fix and the test or run that covers it.
+- The pin plan's tables (``doc/pin_plan.rst``) are generated from
+  ``flow/pin_plan.tsv`` by ``make pin-table`` and included under Pins.
+- The Quilotoa-RTX testbench (``tb/README.rst``) describes the bench and its
+  known weaknesses.
+- ``runs/`` holds the table of runs and a record of each run that decided
+  something, among them the spare cells (``runs/spares.rst``), the metal
+  changes (``runs/eco1.rst``, ``runs/eco2.rst``), the 950 MHz grade
+  (``runs/grade_950.rst``, with its worst path of each class in
+  ``runs/grade_950_paths.rst``), the power ratio check
+  (``runs/power_ratio_rev2.rst``) and release 1.5
+  (``runs/release_1_5.rst``). The release record (``runs/releases.rst``)
+  gives every release from 1.0 on with its commit, its runs, its verdicts and
+  what changed.
+- ``eco/`` holds revision 1's RTL and testbench patches, its cones and taps,
+  and the scripts of the metal changes, and ``eco/rev2/`` holds revision 2's
+  patches, cones, taps and make include.
+- ``grade/`` holds the 950 MHz grade's constraint patch, its source script,
+  its layout settings and its make include.
+- ``tools/`` names the tools, their versions and which one runs each step.
+
+The drop maps ``doc/ir_virus.png`` and ``doc/ir_sustained.png`` show the two
+workloads on revision 2's database, from sign-off's ir checks in run
+``release_1_4``, drawn by ``scripts/reports/ir_map.py`` (``make ir-report``
+draws the base's). The routed layout picture ``doc/quilotoa_rtx.png`` shows
+the base from run ``release_1_3``, which is the same database.
+``doc/eco1_change.png`` shows revision 1's rerouted nets (``make
+eco-picture``, run ``release_1_3``), and ``doc/eco2_change.png`` shows
+revision 2's (``make eco2-picture``, development build of the same
+database). ``doc/quilotoa_rtx_950.png`` shows the routed 950 MHz grade
+(``make grade-picture``, run ``grade_second``, the database that run
+``release_1_5`` rebuilt).
