@@ -15,6 +15,8 @@ def main():
     parser.add_argument("--rtl-patch", action="append", help="RTL patch, applied in the order given")
     parser.add_argument("--bench-patch", action="append", help="testbench patch, applied after the RTL's")
     parser.add_argument("--tests", default="eco/bench_tests.txt")
+    parser.add_argument("--bench-data", action="append", default=[],
+                        help="a data file that the patched bench reads, added to the design description")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -47,6 +49,11 @@ def main():
     tests = [line.strip() for line in Path(args.tests).read_text().splitlines()
              if line.strip() and not line.startswith("#")]
     design["bench"]["plusargs"] = tests
+    for data in args.bench_data:
+        if not Path(data).is_file():
+            sys.exit(f"eco source: {data} is missing")
+        if data not in design["bench"]["data"]:
+            design["bench"]["data"].append(data)
     (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
     print(f"eco source: {out / 'design.json'} with {len(design['files'])} RTL files and {len(tests)} runs")
 

@@ -9,7 +9,235 @@
  
    localparam logic [1:0] RING_EMPTY = 2'd0;
    localparam logic [1:0] RING_READ = 2'd1;
-@@ -1928,7 +1928,8 @@
+@@ -48,9 +48,39 @@
+     end
+   end
+ 
++  // Ring clock. It is asynchronous to the core clock, so in the part every
++  // phase of one against the other occurs. A run given +seed draws the ring
++  // period (9.900 to 10.100 ns in steps of 2 ps) and the offset of its first
++  // edge (0 up to one period, in steps of 1 ps) from the seed, with a
++  // generator of its own so that the traffic of a seed stays as it was.
++  // +ring_period_ns and +ring_offset_ns set them, within the same bounds. A
++  // run without +seed keeps 10 ns from time 0.
++  real ring_period_ns;
++  real ring_offset_ns;
++  bit ring_bounds_bad;
++
+   initial begin
++    int ring_seed;
++    bench_random ring_rng;
++    ring_period_ns = 10.0;
++    ring_offset_ns = 0.0;
++    ring_bounds_bad = 0;
++    if ($value$plusargs("seed=%d", ring_seed)) begin
++      int period_ps;
++      ring_rng = new(longint'(ring_seed) ^ 64'h52494E47);
++      period_ps = 9900 + 2 * ring_rng.below(101);
++      ring_period_ns = real'(period_ps) / 1000.0;
++      ring_offset_ns = real'(ring_rng.below(period_ps)) / 1000.0;
++    end
++    void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
++    void'($value$plusargs("ring_offset_ns=%f", ring_offset_ns));
++    $display("ring clock period %0.3f ns, offset %0.3f ns", ring_period_ns, ring_offset_ns);
++    if (ring_period_ns < 9.9 || ring_period_ns > 10.1 || ring_offset_ns < 0.0 ||
++        ring_offset_ns >= ring_period_ns)
++      ring_bounds_bad = 1;
+     ring_clk = 0;
+-    forever #5.0 ring_clk = ~ring_clk;
++    #(ring_offset_ns);
++    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+   end
+ 
+   // Design under test
+@@ -202,6 +232,15 @@
+   bit collecting;
+   bit windows_loose;
+   bit loose_slot[SLOTS];
++
++  // Order cases: stop the burst stream after a named burst, and the outputs of
++  // the slot of a command race
++  bit burst_stop_armed;
++  int burst_stop_slot;
++  logic [23:0] burst_stop_last;
++  int race_slot;
++  logic [63:0] race_bursts[$];
++  logic [47:0] race_windows[$];
+   logic [63:0] case_bursts[$];
+   logic [47:0] case_windows[$];
+ 
+@@ -290,6 +329,13 @@
+         if (order_lane == int'(burst_data[1:0]))
+           check_drain_step(int'(burst_data[9:2]));
+         board.burst(burst_data, cycle, burst_ready_since);
++        if (burst_stop_armed && int'(burst_data[9:0]) == burst_stop_slot &&
++            burst_data[57:34] == burst_stop_last) begin
++          burst_stop_armed = 0;
++          burst_mode = READY_LOW;
++        end
++        if (int'(burst_data[9:0]) == race_slot)
++          race_bursts.push_back(burst_data);
+         slot_bursts[burst_data[9:0]]++;
+         slot_burst_at[burst_data[9:0]] = cycle;
+         if (logging)
+@@ -309,6 +355,8 @@
+         if (window_data[9:0] == trace_slot)
+           $display("%0d: %s", cycle, window_text(window_data));
+         board.window(window_data, cycle);
++        if (int'(window_data[9:0]) == race_slot)
++          race_windows.push_back(window_data);
+         if (logging)
+           window_lanes.push_back(int'(window_data[1:0]));
+         windows_seen++;
+@@ -1753,6 +1801,79 @@
+     case_windows.delete();
+   endtask
+ 
++  // An open command on a closed slot with a NACK pushed DELAY core cycles
++  // after the ring edge at which the bench drives the command's last byte,
++  // for each delay from FIRST on. The interface (Where requests meet) applies a ring command after
++  // every record accepted by the edge at which the core side first sees it
++  // and before every record accepted later. The NACK's ACK lies behind the
++  // open's base, so if it goes first it loads the closed slot and sends a
++  // window update of its own, and the open wipes its loss. If the open goes
++  // first, the NACK moves nothing and its loss of 3 PSNs is sent once. Every
++  // delay must give one of these two outcomes, and once the open goes first it
++  // must do so at every later delay.
++  task automatic command_race(int case_number, int slot, logic [23:0] base, logic [23:0] next_psn,
++                              int first, int count);
++    bit open_first_seen;
++    open_first_seen = 0;
++    for (int delay = first; delay < first + count; delay++) begin
++      logic [7:0] status;
++      logic [31:0] value;
++      int tag;
++      frame_t frame;
++      bit nack_first;
++      command(2, slot);
++      settle($sformatf("case %0d, close before delay %0d", case_number, delay));
++      race_bursts.delete();
++      race_windows.delete();
++      race_slot = slot;
++      ring_write(REG_CMD_BASE, {8'd0, base});
++      ring_write(REG_CMD_NEXT, {8'd0, next_psn});
++      board.expect_open(slot, base, next_psn);
++      frame = make_frame(RING_WRITE, REG_CMD_EXEC, {6'd0, 2'd1, 7'd0, 1'b0, 6'd0, 10'(slot)});
++      tag = frame.tag;
++      ring_queue.push_back(frame);
++      // Count the delay from the edge at which the bench drives the last byte
++      while (ring_last_byte_tag != tag)
++        @(posedge ring_clk);
++      @(posedge clk);
++      repeat (delay) @(posedge clk);
++      nack_queue.push_back(nack_word(slot, base - 24'h100, base + 24'd4, 3, next_psn));
++      wait_frame(tag, status, value);
++      if (status != 0)
++        board.fail($sformatf("case %0d, delay %0d: CMD_EXEC status %0d", case_number, delay, status));
++      wait_core_access();
++      board.command(1, slot, base, next_psn, 0, cycle);
++      settle($sformatf("case %0d, delay %0d", case_number, delay));
++      race_slot = -1;
++
++      // Which went first, from the window updates
++      nack_first = race_windows.size() == 2 && race_windows[0][33:10] == base - 24'h100 &&
++                   race_windows[1][33:10] == base;
++      if (!nack_first && !(race_windows.size() == 1 && race_windows[0][33:10] == base))
++        board.fail($sformatf("case %0d, delay %0d: %0d window updates fit neither order", case_number,
++                             delay, race_windows.size()));
++      if (!nack_first) begin
++        // The open went first: the NACK's loss is sent once, after it
++        if (race_bursts.size() != 1 || race_bursts[0][33:10] != base + 24'd4 ||
++            race_bursts[0][57:34] != base + 24'd6)
++          board.fail($sformatf("case %0d, delay %0d: the open went first, but %0d bursts left instead of %06x..%06x",
++                               case_number, delay, race_bursts.size(), base + 24'd4, base + 24'd6));
++        open_first_seen = 1;
++      end else begin
++        // The NACK went first: at most one burst of its loss, drained before the open
++        if (race_bursts.size() > 1 || (race_bursts.size() == 1 && race_bursts[0][33:10] != base + 24'd4))
++          board.fail($sformatf("case %0d, delay %0d: the NACK went first, but %0d bursts left", case_number,
++                               delay, race_bursts.size()));
++        if (open_first_seen)
++          board.fail($sformatf("case %0d, delay %0d: the NACK went first after a shorter delay let the open go first",
++                               case_number, delay));
++      end
++      $display("case %0d, delay %0d: %s first", case_number, delay, nack_first ? "the NACK" : "the open");
++    end
++    if (!open_first_seen)
++      board.fail($sformatf("case %0d: the open never went first", case_number));
++  endtask
++
+   task automatic run_cases(string stim_file, string expect_file);
+     int pointer;
+     int case_number;
+@@ -1762,7 +1883,8 @@
+       case_expect[i] = 0;
+     end
+     $readmemh(stim_file, case_stim);
+-    $readmemh(expect_file, case_expect);
++    if (expect_file != "")
++      $readmemh(expect_file, case_expect);
+     if (case_stim[0][127:120] == 8'h00)
+       board.fail($sformatf("no cases read from %s", stim_file));
+     pointer = 0;
+@@ -1851,6 +1973,38 @@
+           $display("case %0d", case_number);
+         end
+         8'h0C: latency_armed = 1;
++
++        // Order cases, judged by the scoreboard alone
++        8'h0D: begin
++          if (word[64]) begin
++            // Let bursts leave until the named one has, then stall the stream
++            burst_stop_slot = int'(word[9:0]);
++            burst_stop_last = word[33:10];
++            burst_stop_armed = 1;
++            burst_mode = READY_HIGH;
++            for (int wait_cycles = 0; burst_stop_armed && wait_cycles < 2000; wait_cycles++)
++              @(posedge clk);
++            if (burst_stop_armed) begin
++              board.fail($sformatf("case %0d: no burst of slot %0d ending at %06x", case_number,
++                                   burst_stop_slot, burst_stop_last));
++              burst_stop_armed = 0;
++              burst_mode = READY_LOW;
++            end
++          end else begin
++            burst_mode = word[65] ? READY_HIGH : READY_LOW;
++          end
++        end
++        8'h0E: begin
++          while (!inputs_idle())
++            @(posedge clk);
++          cycles(longint'(word[31:0]));
++        end
++        8'h0F: begin
++          settle($sformatf("case %0d", case_number));
++          $display("case %0d judged by the scoreboard", case_number);
++        end
++        8'h10: command_race(case_number, int'(word[9:0]), word[47:24], word[71:48], int'(word[79:72]),
++                            int'(word[87:80]));
+         8'h00: done = 1;
+         default: begin
+           board.fail($sformatf("unknown case operation %02x at entry %0d", word[127:120], pointer - 1));
+@@ -1892,9 +2046,18 @@
+       board.fail($sformatf("first burst after %0d cycles, budget 16", worst));
+   endtask
+ 
++  // Revision 2's directed run takes the order cases after the directed ones
+   task automatic test_directed();
+     run_cases("tests/cases/directed_stim.hex", "tests/cases/directed_expect.hex");
+     check_counters("directed cases");
++    test_order_cases();
++  endtask
++
++  // Cases of the order in which records, drains and ring commands meet on a
++  // slot (interface, Where requests meet), judged by the scoreboard
++  task automatic test_order_cases();
++    run_cases("tests/cases/order_stim.hex", "");
++    check_counters("order cases");
+   endtask
+ 
+   // Hold a snapshot pending with the core clock stopped, then assert the core
+@@ -1928,7 +2091,8 @@
  
      // Check the read that meets the drop
      wait_frame(frame.tag, status, value);
@@ -19,7 +247,7 @@
      if (status != 0 || value != expect_value)
        board.fail($sformatf("STATUS read with the drop %0d edges from data byte 0: status %0d, reads %08x, expected %08x",
                             offset, status, value, expect_value));
-@@ -1963,9 +1964,11 @@
+@@ -1963,9 +2127,11 @@
    // Send a core access and assert the core reset so that the ring's clearing
    // edge is the edge at which the node takes byte clear_byte. Indices 7 and up
    // fall after the last byte. Hold the core clock to keep the core from
@@ -33,7 +261,7 @@
      logic [31:0] value;
      clk_paused = hold_clock;
  
-@@ -1982,7 +1985,7 @@
+@@ -1982,7 +2148,7 @@
      repeat (clear_byte) @(posedge ring_clk);
      #3.0;
      clk_paused = 0;
@@ -42,7 +270,7 @@
      foreach (sender[i])
        sender[i].opened = 0;
      wait_frame(frame.tag, status, value);
-@@ -2039,14 +2042,43 @@
+@@ -2039,14 +2205,43 @@
  
      // With the core clock running, the acknowledge of a snapshot reaches the
      // ring at R6+3. A reset clearing there is no drop, one edge earlier it is.
@@ -88,7 +316,7 @@
      end
  
      // Drop one snapshot, then complete another before the next STATUS read
-@@ -2061,6 +2093,330 @@
+@@ -2061,6 +2256,330 @@
      check_dropped(1, "STATUS read after a dropped snapshot and a completed one");
    endtask
  
@@ -419,7 +647,7 @@
    // Core reset in mid-traffic with one command completed, so both toggles are 1
    task automatic test_core_reset();
      logic [31:0] value;
-@@ -2162,6 +2518,25 @@
+@@ -2162,6 +2681,25 @@
      settle("core resets beside the last byte");
      check_counters("after the core resets beside the last byte");
  
@@ -445,7 +673,7 @@
      traffic_on = 1;
      cycles(1000);
      traffic_on = 0;
-@@ -2169,6 +2544,48 @@
+@@ -2169,6 +2707,48 @@
      check_counters("traffic after the core resets");
    endtask
  
@@ -494,7 +722,7 @@
    // Ring reset in mid-traffic with the core left running
    task automatic test_ring_reset();
      logic [31:0] value;
-@@ -2279,6 +2696,10 @@
+@@ -2279,6 +2859,10 @@
      wait_core_ready();
      check_counters("after the drops and ring resets");
  
@@ -505,7 +733,7 @@
      ring_filler = 1;
      traffic_on = 1;
      cycles(800);
-@@ -2298,6 +2719,7 @@
+@@ -2298,6 +2882,7 @@
        trace_slot = -1;
      board = new();
      board.trace_slot = trace_slot;
@@ -513,9 +741,36 @@
      rng = new(longint'(seed));
  
      rst_n = 1;
+@@ -2329,6 +2914,8 @@
+     first_burst_cycles = -1;
+     burst_mode = READY_HIGH;
+     window_mode = READY_HIGH;
++    burst_stop_armed = 0;
++    race_slot = -1;
+     burst_low_left = 0;
+     window_low_left = 0;
+     burst_ready_since = 0;
+@@ -2421,6 +3008,7 @@
+ 
+     case (test_name)
+       "directed": test_directed();
++      "order_cases": test_order_cases();
+       "ring": test_ring();
+       "random": test_random(30000);
+       "first_burst": test_first_burst();
+@@ -2435,6 +3023,9 @@
+ 
+     $display("%0d cycles, %0d NACKs, %0d trims, %0d bursts, %0d window updates, %0d ring frames",
+              cycle, nacks_accepted, trims_accepted, bursts_seen, windows_seen, ring_frames_done);
++    if (ring_bounds_bad)
++      board.fail($sformatf("ring clock period %0.3f ns or offset %0.3f ns outside 9.9 to 10.1 ns and 0 up to one period",
++                           ring_period_ns, ring_offset_ns));
+     if (board.errors != 0) begin
+       $display("%0d errors", board.errors);
+       $display("BENCH FAIL");
 --- a/tb/qrtx_tb_pkg.sv
 +++ b/tb/qrtx_tb_pkg.sv
-@@ -144,6 +144,12 @@ package qrtx_tb_pkg;
+@@ -144,6 +144,14 @@
      logic [23:0] next_psn;
    } window_state_t;
  
@@ -523,32 +778,43 @@
 +    longint at;
 +    logic [23:0] low;
 +    logic [23:0] high;
++    // The stored losses just after the record's loss went in
++    range_queue_t stored;
 +  } loss_record_t;
 +
    // Slot rules at transaction level
  
    class slot_scoreboard;
-@@ -160,6 +166,10 @@ package qrtx_tb_pkg;
+@@ -160,7 +168,17 @@
      psn_range_t owed[SLOTS][$];
      psn_range_t live[SLOTS][$];
      psn_range_t gaps[SLOTS][$];
 +    // Losses of records that may take effect after a drain whose burst was already matched to
 +    // them. The design then stores these PSNs again, and they can be sent or bound a gap once more.
++    // A record also keeps the stored losses that it saw, because a burst drained before it may
++    // leave after it, and the join that the record made then spans that burst's PSNs.
 +    loss_record_t recent[SLOTS][$];
 +    psn_range_t again[SLOTS][$];
      int unsigned credit[longint];
++    // Gaps and stored-again PSNs of the connection before the last ring command. The lane may
++    // have drained bursts of them before the command that leave after it.
++    psn_range_t prior[SLOTS][$];
++    longint prior_at[SLOTS];
      base_move_t moves[SLOTS][$];
  
-@@ -205,6 +215,8 @@ package qrtx_tb_pkg;
+     window_state_t window_history[SLOTS][$];
+@@ -205,6 +223,10 @@
          owed[slot].delete();
          live[slot].delete();
          gaps[slot].delete();
 +        recent[slot].delete();
 +        again[slot].delete();
++        prior[slot].delete();
++        prior_at[slot] = now;
          moves[slot].delete();
          window_history[slot].delete();
          window_history[slot].push_back('{base: 24'd0, next_psn: 24'd0});
-@@ -273,6 +285,7 @@ package qrtx_tb_pkg;
+@@ -273,6 +295,7 @@
      function void trim_owed(int slot);
        owed[slot] = trim_ranges(owed[slot], slot);
        live[slot] = trim_ranges(live[slot], slot);
@@ -556,7 +822,7 @@
      endfunction
  
      function void give_credit(int slot, logic [23:0] low, logic [23:0] high);
-@@ -282,14 +295,21 @@ package qrtx_tb_pkg;
+@@ -282,14 +305,21 @@
          credit[{22'(slot), 24'(low + 24'(i))}]++;
      endfunction
  
@@ -583,13 +849,20 @@
          gaps[slot].push_back(gap);
        end
        // Gaps may lie below the base while bursts drained before it moved are out
-@@ -303,6 +323,32 @@ package qrtx_tb_pkg;
+@@ -303,6 +333,42 @@
        return 0;
      endfunction
  
 +    function bit stored_again(int slot, logic [23:0] psn);
 +      foreach (again[slot][i])
 +        if (!ahead(again[slot][i].low, psn) && !ahead(psn, again[slot][i].high))
++          return 1;
++      return 0;
++    endfunction
++
++    function bit prior_command(int slot, logic [23:0] psn);
++      foreach (prior[slot][i])
++        if (!ahead(prior[slot][i].low, psn) && !ahead(psn, prior[slot][i].high))
 +          return 1;
 +      return 0;
 +    endfunction
@@ -604,6 +877,9 @@
 +        if (record.at >= ready_since && now - record.at > BASE_GRACE)
 +          continue;
 +        kept.push_back(record);
++        // If this burst's drain went before the record, the record found these PSNs gone, and a
++        // fifth interval that it formed may have been joined across them. Allow that join's gaps.
++        add_gaps(slot, cut_range(record.stored, first, last));
 +        if (ahead(first, record.high) || ahead(record.low, last))
 +          continue;
 +        again[slot].push_back('{low: ahead(first, record.low) ? first : record.low,
@@ -616,7 +892,7 @@
      function void note_base(int slot, logic [23:0] old_base, longint now);
        if (base[slot] == old_base)
          return;
-@@ -319,7 +365,7 @@ package qrtx_tb_pkg;
+@@ -319,7 +385,7 @@
      endfunction
  
      // Insert a loss range as step 4 of a NACK
@@ -625,15 +901,22 @@
        int low;
        int high;
        logic [23:0] start;
-@@ -343,6 +389,7 @@ package qrtx_tb_pkg;
+@@ -343,6 +409,14 @@
          high = MAX_OFFSET;
        add_owed(slot, start, base[slot] + 24'(high));
        give_credit(slot, start, base[slot] + 24'(high));
-+      recent[slot].push_back('{at: now, low: start, high: base[slot] + 24'(high)});
++      begin
++        loss_record_t record;
++        record.at = now;
++        record.low = start;
++        record.high = base[slot] + 24'(high);
++        record.stored = live[slot];
++        recent[slot].push_back(record);
++      end
        allow_gaps(slot);
        if (slot == trace_slot) begin
          string text;
-@@ -397,7 +444,7 @@ package qrtx_tb_pkg;
+@@ -397,7 +471,7 @@
  
        note_base(slot, old_base, now);
        if (count != 0)
@@ -642,7 +925,7 @@
        if (loaded || base[slot] != old_base) begin
          base_moves[slot]++;
          window_due[slot] = 1;
-@@ -429,7 +476,7 @@ package qrtx_tb_pkg;
+@@ -429,7 +503,7 @@
        end
  
        note_base(slot, old_base, now);
@@ -651,8 +934,20 @@
        note_state(slot);
        counts[slot % LANES][CNT_TRIMS]++;
      endfunction
-@@ -449,6 +496,8 @@ package qrtx_tb_pkg;
-       // Keep the gap allowances for bursts drained before the command
+@@ -446,9 +520,19 @@
+                           bit new_goback, longint now);
+       logic [23:0] old_base;
+       old_base = base[slot];
+-      // Keep the gap allowances for bursts drained before the command
++      // Bursts that the lane drained before the command can still leave after it (specification,
++      // Drain and pending search). Keep the gaps and stored-again PSNs of the old connection for
++      // them, apart from the new connection's, until the burst stream has been ready for
++      // BASE_GRACE cycles after the command. A base move of the new connection no longer drops
++      // them, and they no longer let the new connection's bursts through.
++      allow_gaps(slot);
++      prior[slot] = merge_ranges({gaps[slot], again[slot]}, base[slot] - 24'h400000);
++      prior_at[slot] = now;
++      gaps[slot].delete();
        owed[slot].delete();
        live[slot].delete();
 +      recent[slot].delete();
@@ -660,16 +955,25 @@
        if (slot == trace_slot)
          $display("%0d: command %0d base %06x next %06x goback %0d", now, op, new_base, new_next,
                   new_goback);
-@@ -525,7 +574,7 @@ package qrtx_tb_pkg;
+@@ -514,6 +598,8 @@
+ 
+       unknown = 0;
+       stale = 0;
++      if (prior[slot].size() > 0 && prior_at[slot] >= ready_since && now - prior_at[slot] > BASE_GRACE)
++        prior[slot].delete();
+       if (length <= 16) begin
+         for (int i = 0; i < length; i++) begin
+           logic [23:0] psn;
+@@ -525,7 +611,7 @@
              credit[key]--;
              if (credit[key] == 0)
                live[slot] = cut_range(live[slot], psn, psn);
 -          end else if (!in_gap(slot, psn)) begin
-+          end else if (!in_gap(slot, psn) && !stored_again(slot, psn)) begin
++          end else if (!in_gap(slot, psn) && !stored_again(slot, psn) && !prior_command(slot, psn)) begin
              unknown++;
            end
            if (ahead(base[slot], psn)) begin
-@@ -535,8 +584,11 @@ package qrtx_tb_pkg;
+@@ -535,8 +621,11 @@
            end
          end
          remove_owed(slot, first, last);

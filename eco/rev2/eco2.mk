@@ -5,6 +5,7 @@ ECO2_CONFIG := signoff/$(DESIGN)_eco2.toml
 ECO2_SOURCE := $(ECO2_DIR)/src/design.json
 ECO2_RTL_FILES = $(addprefix $(ECO2_DIR)/src/,$(RTL_FILES))
 ECO2_PATCHES := eco/rtl.patch eco/rev2/rtl.patch eco/bench.patch eco/rev2/bench.patch eco/rev2/bench_tests.txt
+ECO2_BENCH_DATA := tests/cases/order_stim.hex
 ECO2_CONES := eco/rev2/cones.sv
 ECO2_CONES_TOP := rev2_cones
 ECO2_TAPS := eco/rev2/taps.tsv
@@ -20,12 +21,12 @@ ECO2_FINAL := $(addprefix $(ECO2_DIR)/6_final,.odb .def .v) \
 
 # Patched copy of the sources, revision 1's patches first
 $(ECO2_DIR)/source.inputs: FORCE
-	$(call content_stamp,design.json $(RTL_FILES) $(BENCH_FILES) $(ECO2_PATCHES) eco/source.py)
+	$(call content_stamp,design.json $(RTL_FILES) $(BENCH_FILES) $(ECO2_PATCHES) $(ECO2_BENCH_DATA) eco/source.py)
 
 $(ECO2_SOURCE): $(ECO2_DIR)/source.inputs
 	python3 eco/source.py --rtl-patch eco/rtl.patch --rtl-patch eco/rev2/rtl.patch \
 		--bench-patch eco/bench.patch --bench-patch eco/rev2/bench.patch \
-		--tests eco/rev2/bench_tests.txt --out $(ECO2_DIR)/src
+		--tests eco/rev2/bench_tests.txt --bench-data $(ECO2_BENCH_DATA) --out $(ECO2_DIR)/src
 
 eco2-source: $(ECO2_SOURCE)
 eco2-synth: $(ECO2_DIR)/1_synth.v
@@ -37,7 +38,7 @@ eco2-bench: $(ECO2_SOURCE)
 # Revision 2's testbench on revision 1's patched RTL, for the race case
 $(ECO2_DIR)/rev1_src/design.json: $(ECO2_DIR)/source.inputs
 	python3 eco/source.py --rtl-patch eco/rtl.patch --bench-patch eco/bench.patch --bench-patch eco/rev2/bench.patch \
-		--tests eco/rev2/bench_tests.txt --out $(ECO2_DIR)/rev1_src
+		--tests eco/rev2/bench_tests.txt --bench-data $(ECO2_BENCH_DATA) --out $(ECO2_DIR)/rev1_src
 
 # Status race of design review row 29, in the simulator with the race model
 # The model forces the node's synchronized reset and deposits its status
@@ -255,3 +256,48 @@ $(ECO2_DIR)/eco2_change.png: $(ECO2_DIR)/6_final.def $(ECO2_DIR)/changed_nets.tx
 
 doc/eco2_change.png: $(ECO2_DIR)/eco2_change.png
 	convert $< -resize 480x -colors 64 $@
+
+# Revision 2's random run over seeds, core clock periods and ring phases.
+# The whole sweep (80 seeds at 1.176 and 1.052 ns, 40 at eight other periods)
+# runs outside CI; CI runs a few drawn ring phases at both signed-off periods.
+SWEEP_JOBS ?= 6
+
+.PHONY: sweep sweep-ci order-cases
+
+sweep: $(ECO2_SOURCE)
+	python3 scripts/sweep_random.py --design $(ECO2_SOURCE) --out build/sweep --jobs $(SWEEP_JOBS)
+
+sweep-ci: $(ECO2_SOURCE)
+	python3 scripts/sweep_random.py --design $(ECO2_SOURCE) --out build/sweep_ci \
+		--signed-seeds 101-104 --other-periods "" --jobs 4
+
+# The order cases at four ring phases, and with each correction of the bench taken out
+order-cases: $(ECO2_SOURCE)
+	python3 scripts/order_cases.py --design $(ECO2_SOURCE) --out build/order_cases --jobs 4
+
+# Bad inputs of the bench scripts: the slot trace must report the row that a
+# hand-written trace gets wrong, and the sweep must fail a draw that revision
+# 2's bench fails without its command correction.
+SWEEP_BAD_SRC := build/sweep_bad/src
+
+.PHONY: bench-script-cases
+
+bench-script-cases: $(ECO2_SOURCE)
+	@mkdir -p build/sweep_bad
+	@python3 scripts/trace_slot.py --design $(ECO2_SOURCE) --seed 1 --period 1.176 --slot 5 \
+		--out build/sweep_bad/trace_good --log tests/cases/trace_slot_good_row.log \
+		|| { echo "FAIL bench-script-cases: the trace does not accept a right row"; exit 1; }
+	@python3 scripts/trace_slot.py --design $(ECO2_SOURCE) --seed 1 --period 1.176 --slot 5 \
+		--out build/sweep_bad/trace_bad --log tests/cases/trace_slot_bad_row.log; \
+	  [ $$? -eq 1 ] || { echo "FAIL bench-script-cases: the trace misses a wrong row"; exit 1; }
+	@python3 eco/source.py --rtl-patch eco/rtl.patch --rtl-patch eco/rev2/rtl.patch \
+		--bench-patch eco/bench.patch --bench-patch eco/rev2/bench.patch \
+		--bench-patch tests/cases/order_without_command_fix.patch \
+		--tests eco/rev2/bench_tests.txt --bench-data $(ECO2_BENCH_DATA) --out $(SWEEP_BAD_SRC) > /dev/null
+	@python3 scripts/sweep_random.py --design $(SWEEP_BAD_SRC)/design.json --out build/sweep_bad/sweep \
+		--signed-periods "" --other-periods 1.10 --other-seeds 33 \
+		--plusarg +ring_period_ns=10.000 --plusarg +ring_offset_ns=0.000 > build/sweep_bad/sweep.log 2>&1; \
+	  status=$$?; tail -n 4 build/sweep_bad/sweep.log; \
+	  [ $$status -eq 1 ] && tail -n 1 build/sweep_bad/sweep.log | grep -qx 'SWEEP FAIL' \
+	  || { echo "FAIL bench-script-cases: the sweep passes a failing draw"; exit 1; }
+	@echo "bench-script-cases: PASS, the trace and the sweep fail their bad inputs"

@@ -13,12 +13,12 @@ VARIANT_CLEAN := SNAP withheld by a 2-cycle core reset first seen at R3 after a 
 
 # Patched copy with the variant's patch after revision 2's
 $(ECO2_DIR)/variant_source.inputs: FORCE
-	$(call content_stamp,design.json $(RTL_FILES) $(BENCH_FILES) $(ECO2_PATCHES) $(VARIANT_PATCH) eco/source.py)
+	$(call content_stamp,design.json $(RTL_FILES) $(BENCH_FILES) $(ECO2_PATCHES) $(ECO2_BENCH_DATA) $(VARIANT_PATCH) eco/source.py)
 
 $(VARIANT_SOURCE): $(ECO2_DIR)/variant_source.inputs
 	python3 eco/source.py --rtl-patch eco/rtl.patch --rtl-patch eco/rev2/rtl.patch --rtl-patch $(VARIANT_PATCH) \
 		--bench-patch eco/bench.patch --bench-patch eco/rev2/bench.patch \
-		--tests eco/rev2/bench_tests.txt --out $(VARIANT_SRC)
+		--tests eco/rev2/bench_tests.txt --bench-data $(ECO2_BENCH_DATA) --out $(VARIANT_SRC)
 
 # Revision 2's bench on revision 2, then on the variant, one after the other
 # The sign-off command builds and runs every run of the bench, so the ring
