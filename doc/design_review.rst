@@ -33,6 +33,11 @@ FF. It found the port budget arithmetic, the output paths, the insertion cap,
 FF setup, IR drop, the SRAM power scaling, the goals in cycles, scan and ring
 timing, reset timing, the instance count and the routing layers sound. The
 grade's runs are in its run record (``runs/grade_950.rst``).
+Rows 50 to 52 come from tracing every random draw of revision 2's bench that
+failed in release 1.6's sweeps over seeds, core periods and ring phases, slot
+by slot against the reference model in the order the lanes issued the
+requests (run record ``runs/random_phase.rst``). Each failure was traced to
+the bench's scoreboard; the lanes agreed with the model on every update.
 
 The bench runs named in the last column are those of the top-level testbench
 (``+test=NAME``). The self-test of the reference model is
@@ -489,3 +494,39 @@ The bench runs named in the last column are those of the top-level testbench
        numbers metal revisions. The interface description says that the
        grade is known from the NIC and how later REV values are taken.
      - Interface description, Revisions
+   * - 50
+     - Random run, slots 1000 to 1007 (11 of 320 draws at a fixed ring
+       phase). A lane drains a burst of a joined interval, a ring command
+       then closes or reopens the slot, and the new connection moves the
+       base far away before the stalled burst leaves. The bench had dropped
+       the old connection's gap allowance at that base move and reported the
+       gap's PSNs as never owed.
+     - Low
+     - Bench. Revision 2's bench keeps the old connection's gaps and
+       stored-again PSNs apart at a command until the burst stream has been
+       ready for 300 cycles after it. The specification already lets bursts
+       queued before a close leave after it.
+     - ``directed``, order cases 101 and 102; ``make order-cases``;
+       ``make sweep``
+   * - 51
+     - Random run with drawn ring phases, slots 751 and 1002 at 1.2 ns. A
+       burst drained before a record leaves after the port accepted it, and
+       the record's fifth interval is joined across that burst's PSNs, which
+       are then sent again. The bench took its join gaps from its own list,
+       which still held the burst, and a base move took the PSNs' other
+       allowance away.
+     - Low
+     - Bench. Each record keeps the losses stored just after it; a burst
+       that leaves within the record's window adds the gaps of that set
+       without the burst's PSNs.
+     - ``directed``, order case 103; ``make order-cases``; ``make sweep``
+   * - 52
+     - The fault that revision 2's bench corrected in release 1.5: a drain
+       that issues between a record's acceptance and its issue, overlapping
+       the record's burst or not, on a slot holding four intervals, followed
+       by a base move into the joined interval. No directed case covered it.
+     - Low
+     - Bench (release 1.5). Directed cases now put such a drain in place; the
+       base and revision 1 benches keep the fault, as listed.
+     - ``directed``, order cases 104 to 107 (105 to 107 fail without the
+       correction); ``make order-cases``

@@ -537,6 +537,12 @@ The order of outcomes where two requests meet on one resource:
   order. The second sees the first's result.
 - A drain and a record on one slot are applied in the order they were issued.
   A drain that finds the list emptied by the record before it sends nothing.
+- A burst leaves in the order of its drain, not of the records and commands
+  around it, so a burst drained before a record or a ring command can leave
+  after the port accepted the record or after the command completed. A fifth
+  interval that such a record forms may be joined across the burst's PSNs,
+  which are then sent again. The bursts that the old connection queued
+  before an open or close still leave after it.
 - A ring command is applied after every record accepted by the edge at which
   the core side first sees it, and before every record accepted later.
 - A NACK and a trim for one slot: the ingest's round robin decides, so the
