@@ -939,8 +939,8 @@
        logic [23:0] old_base;
        old_base = base[slot];
 -      // Keep the gap allowances for bursts drained before the command
-+      // Bursts that the lane drained before the command can still leave after it (specification,
-+      // Drain and pending search). Keep the gaps and stored-again PSNs of the old connection for
++      // Bursts that the lane drained before the command can still leave after it (interface,
++      // Where requests meet). Keep the gaps and stored-again PSNs of the old connection for
 +      // them, apart from the new connection's, until the burst stream has been ready for
 +      // BASE_GRACE cycles after the command. A base move of the new connection no longer drops
 +      // them, and they no longer let the new connection's bursts through.
