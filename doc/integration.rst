@@ -10,16 +10,22 @@ registers over the ring on its south edge. The ports and the record formats
 are given in the Quilotoa-RTX interface, and this guide adds what you need to
 place, feed, clock and test the block in the NIC top level.
 
-You receive revision 2, which release 1.5 hands off as it was released in 1.4.
-Release 1.5 also adds a 950 MHz grade of revision 2's logic (see 950 MHz
-grade). Revision 0 is the base layout, with 56 clusters of spare cells.
+You receive revision 2, which release 1.6 hands off as it was released in 1.4.
+Release 1.5 added a 950 MHz grade of revision 2's logic (see 950 MHz grade).
+Release 1.6 changes no RTL and no layout: it traced every random draw of
+revision 2's bench that failed over seeds, core periods and ring clock phases
+to the bench's scoreboard, corrected revision 2's bench, which the grade also
+runs, and added directed cases of the order in which records, drains and ring
+commands meet (``runs/random_phase.rst``). The NIC top level therefore takes
+revision 2 at 850 MHz, or the grade at 950 MHz, as before; there is no
+revision 3. Revision 0 is the base layout, with 56 clusters of spare cells.
 Revision 1 is a metal-only change of it that adds REV and STATUS bit 2 on the
 register ring. Revision 2 is a second metal-only change, laid on revision 1,
 that registers the core's ready for the ring's status decisions, withholds a
 launch from a core that is not ready, keeps the core's snapshot shut during a
 core reset and makes REV read 2 (see Register ring). All four were built by
-``make signoff`` from a clean checkout of commit f4d76e9 (run
-``release_1_5``), and the whole sign-off run of each gave SIGNOFF PASS as a
+``make signoff`` from a clean checkout of commit @RELCOMMIT@ (run
+``release_1_6``), and the whole sign-off run of each gave SIGNOFF PASS as a
 release run. The routed databases of revisions 0, 1 and 2 (``6_final.def``,
 sha256 724254f0efde, c5a77b89bb89 and 1f186630deb2) are those of release 1.4
 and of the recorded runs ``signoff_spares``, ``signoff_eco1`` and
@@ -1284,6 +1290,14 @@ Building and testing.
      - The same with coverage and mutants, then ``make bench-random-start``
    * - ``make bench-random-start``
      - Four bench runs from eight random register start values of the RTL
+   * - ``make sweep``
+     - Revision 2's random run over 480 draws of seed, core period and ring
+       clock phase, outside CI (``make sweep-ci``: 8 draws, in CI)
+   * - ``make order-cases``
+     - Revision 2's order cases at four ring phases, and with each bench
+       correction taken out, where they must fail
+   * - ``make bench-script-cases``
+     - The slot trace and the sweep on bad inputs, which they must fail
    * - ``make detail_place``
      - Synthesis, floorplan, power grid, scan swap, global placement, scan
        stitch, resize and detailed placement
@@ -1421,8 +1435,8 @@ Documents and pictures
   changes (``runs/eco1.rst``, ``runs/eco2.rst``), the 950 MHz grade
   (``runs/grade_950.rst``, with its worst path of each class in
   ``runs/grade_950_paths.rst``), the power ratio check
-  (``runs/power_ratio_rev2.rst``) and release 1.5
-  (``runs/release_1_5.rst``). The release record (``runs/releases.rst``)
+  (``runs/power_ratio_rev2.rst``), the traces of the random draws
+  (``runs/random_phase.rst``) and release 1.6 (``runs/release_1_6.rst``). The release record (``runs/releases.rst``)
   gives every release from 1.0 on with its commit, its runs, its verdicts and
   what changed.
 - ``eco/`` holds revision 1's RTL and testbench patches, its cones and taps,
@@ -1442,4 +1456,4 @@ eco-picture``, run ``release_1_3``), and ``doc/eco2_change.png`` shows
 revision 2's (``make eco2-picture``, development build of the same
 database). ``doc/quilotoa_rtx_950.png`` shows the routed 950 MHz grade
 (``make grade-picture``, run ``grade_second``, the database that run
-``release_1_5`` rebuilt).
+``release_1_5`` and ``release_1_6`` rebuilt).
