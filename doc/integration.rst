@@ -24,7 +24,7 @@ register ring. Revision 2 is a second metal-only change, laid on revision 1,
 that registers the core's ready for the ring's status decisions, withholds a
 launch from a core that is not ready, keeps the core's snapshot shut during a
 core reset and makes REV read 2 (see Register ring). All four were built by
-``make signoff`` from a clean checkout of commit @RELCOMMIT@ (run
+``make signoff`` from a clean checkout of commit 64246d7 (run
 ``release_1_6``), and the whole sign-off run of each gave SIGNOFF PASS as a
 release run. The routed databases of revisions 0, 1 and 2 (``6_final.def``,
 sha256 724254f0efde, c5a77b89bb89 and 1f186630deb2) are those of release 1.4
