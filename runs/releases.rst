@@ -1,11 +1,43 @@
 Releases
 ========
 
-Each release of Quilotoa-RTX up to 1.5 was rebuilt from a clean checkout of
+Each release of Quilotoa-RTX up to 1.6 was rebuilt from a clean checkout of
 its commit and signed off there. Releases 1.0, 1.1 and 1.2 still rebuild from
 their own checkouts. The runs are named as in the table of runs, and each
 release has its own record beside this one with its setup and verdicts. The
 newest release comes first.
+
+Release 1.6
+-----------
+
+Release 1.6 is commit 64246d7, and its release run is ``release_1_6``
+(record Release 1.6, ``runs/release_1_6.rst``). The sweeps
+``sweep_fixed_phase``, ``sweep_command_fix`` and ``sweep_rev2`` and the
+traces of every failing draw came before it (``runs/random_phase.rst``).
+
+The release has the four designs of release 1.5 and changes no RTL and no
+layout. Revision 2's bench, which the grade also runs, draws the ring clock's
+phase from the seed, corrects two scoreboard faults that every failing draw
+was traced to, and runs order cases 101 to 108 in its directed run. Verdict
+of the traces: the bench in all fourteen draws; the lanes agreed with the
+reference model in issue order on every traced update. The NIC top level
+takes revision 2 at 850 MHz, or the grade at 950 MHz; there is no revision 3.
+``make sweep`` passed 480 of 480 draws (``sweep_rev2``).
+
+A clean checkout of commit 64246d7, with an empty build folder and an empty
+home folder, ran ``make signoff SIGNOFF_OPTIONS=--release``, then the
+hand-off targets, the revision 2 cases, ``make order-cases``, ``make
+bench-script-cases`` and ``make check-cases`` in the same clone. Each design
+passed its record check (28 of 28 figures)::
+
+   SIGNOFF PASS quilotoa_rtx: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS quilotoa_rtx_eco1: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS quilotoa_rtx_eco2: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS quilotoa_rtx_950: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The final DEFs kept their sha256 (724254f0efde, c5a77b89bb89, 1f186630deb2
+and 0b77d20538a2). When the release was recorded, the commits after 64246d7
+changed only documents and records.
 
 Release 1.5
 -----------

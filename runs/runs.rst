@@ -332,3 +332,15 @@ what changed.
      - 0
      - 0
      - 18,550 and 18,664
+   * - ``release_1_6``
+     - ``make signoff SIGNOFF_OPTIONS=--release`` from a clean checkout of
+       commit 64246d7: the four designs of release 1.5 rebuilt with revision
+       2's corrected bench, each signed off with ``--release`` (SIGNOFF PASS,
+       30, 31, 31 and 30 passed), its sustained workload, the project's
+       checks and ``make check-cases``
+     - +44.1, +21.4 for the grade
+     - 0
+     - +9.4 (FF), +10.3 (FF) for the grade
+     - 0
+     - 0
+     - 18,550 and 18,664
