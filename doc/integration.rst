@@ -398,8 +398,7 @@ at least two cycles of the clock of its domain.
      - Low from the first ``clk`` edge, and until the clearing sweep ends
      - Unaffected, records and bursts keep flowing
    * - ``burst_data``, ``window_data``
-     - Not reset, so they hold their last value (unknown after power-up)
-       while their valid is low
+     - Not reset, and they can change while their valid is low
      - Unaffected
    * - ``nack_*``, ``trim_*``, ``burst_ready``, ``window_ready`` inputs
      - Ignored, because the readies are low and nothing is sent
@@ -831,7 +830,7 @@ pin at the mean clock arrival. The minimum is 0 for all ports.
 
 The inside of each budget is the period less the outside delay and the setup
 uncertainty, so a burst gets 1.176 - 0.470 - 0.035 = 0.67 ns inside the block.
-The ready inputs are the tightest paths at the ports, because each is the
+The ready inputs are the tightest paths at the ports, because each drives the
 load enable of its stream's output register. The Quilotoa-RTX specification
 gives the split of each interface (Timing).
 

@@ -11,8 +11,9 @@ Ports
 Every output, ready included, comes straight from a register. Every input
 stream lands in a two-entry skid register, so ``nack_ready`` and
 ``trim_ready`` are registered not-full flags. On the two output streams the
-incoming ready is the load enable of the output register, so a record moves
-on every cycle in which valid and ready are both high.
+output register loads when it is empty or the incoming ready is high, so valid
+never waits for ready, and a record moves on every cycle in which valid and
+ready are both high.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +223,9 @@ Bits          Field         Meaning
 ============  ============  ===============================================
 9:0           slot          Connection slot
 33:10         base          New window base
-47:34         outstanding   Next PSN minus base, clamped to 0 to 16,383
+47:34         outstanding   Next PSN minus base, clamped to 0 to 16,383,
+                            and 0 when the next PSN is not ahead of the base
+                            (a distance of 2^23 included)
 ============  ============  ===============================================
 
 Connection state
@@ -290,7 +293,9 @@ date. If the list is empty and the open bit is 0, or ``first`` lies more than
 16,383 ahead of the base or 16,384 or more behind it, the base is set
 provisionally to
 ``first - 8,192``, the next PSN to ``first + count``, and the open bit is
-cleared, so that the next NACK reloads the base from its ``ack``. No window update is sent for a provisional base.
+cleared, so that the next NACK reloads the base from its ``ack``. No window
+update is sent for a provisional base. A window update still pending on the
+slot is dropped, and the NACK that loads the base sends one.
 The trimmed PSNs are then inserted as in step 4 of a NACK. A trim never moves
 the base of a slot that has losses stored.
 
@@ -352,6 +357,8 @@ Code  Status
 3     No such register, or a write to a read-only register
 ====  =================================================================
 
+An access answered 1, 2 or 3 passes its data bytes on unchanged.
+
 Registers
 ~~~~~~~~~
 
@@ -371,10 +378,15 @@ Addr  Name        Type  Contents
 0x10  COUNT0..7   RO    Counters of the last snapshot, at 0x10 to 0x17
 ====  ==========  ====  ======================================================
 
-An open command sets the slot's base and next PSN from CMD_BASE and
-CMD_NEXT, its mode from bit 16, sets the open bit, empties its list and sends
-a window update with the new base. A
-close command clears the slot as a core reset does. Writes to CMD_EXEC and
+Bits outside the listed fields are ignored on a write and read as 0. A read
+of CMD_EXEC or SNAP returns status 0 and data 0. A CMD_EXEC write with op 0
+or 3 is answered like any CMD_EXEC write and has no effect. With
+``LANES = 2``, SNAP takes the lane from bit 0.
+
+An open command sets the slot's base and next PSN from CMD_BASE and CMD_NEXT
+as they were at its CMD_EXEC write, its mode from bit 16, sets the open bit,
+empties its list and sends a window update with the new base. A close command
+clears the slot as a core reset does. Writes to CMD_EXEC and
 SNAP, and reads of COUNT0 to COUNT7, are core accesses. Each returns status 1
 while the core is not ready and status 2 while the previous core access is
 pending, and then has no effect. CMD_BASE and CMD_NEXT are ring registers and
@@ -391,8 +403,8 @@ Revision 0 is the base layout. Revision 1 is a metal-only change of it that
 adds REV and STATUS bit 2. Revision 2 is a second metal-only change, laid on
 revision 1, that closes a race in the status decision and keeps snapshots
 taken in a core reset out of COUNT0 to COUNT7. Read REV to tell them apart:
-revision 0 answers status 3 with the data bytes passed on unchanged, and
-revisions 1 and 2 answer status 0 with their number in bits 7:0 and 0 above.
+revision 0 answers status 3, and revisions 1 and 2 answer status 0 with their
+number in bits 7:0 and 0 above.
 A write to REV returns status 3 and has no effect. The revisions differ only
 where this section and Resets say so.
 
@@ -554,4 +566,5 @@ The order of outcomes where two requests meet on one resource:
   is marked pending on its slot and sent, with the slot's base at that time,
   once room returns. Several base moves of one slot during a stall therefore
   give one window update, and the windows counter counts updates sent to the
-  lane's queue, not base moves.
+  lane's queue, not base moves. A slot's window update can repeat the base of
+  the one before it.

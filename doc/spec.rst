@@ -224,11 +224,12 @@ Output arbiter
 
 The output arbiter serves the lanes' burst queues in round robin into the
 burst output register, and their window queues in round robin into the window
-output register. Each output has a skid register. The incoming ``burst_ready``
-or ``window_ready`` is the load enable of the output register and its skid
-register, so a record moves on every cycle in which ready is high, and is
-never sent twice. The two outputs are independent, so a stalled window stream
-never holds up bursts, and the reverse.
+output register. Each output has a skid register. The output register loads
+when it is empty or the incoming ``burst_ready`` or ``window_ready`` is high,
+so valid never waits for ready, and a record moves on every cycle in which
+valid and ready are both high and is never sent twice. The two outputs are
+independent, so a stalled window stream never holds up bursts, and the
+reverse.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -371,11 +372,13 @@ releasing on its own clock: one for its own reset and one for the other
 domain's reset. Registers use the synchronized resets synchronously, because
 ASAP7's scan flop has no asynchronous reset.
 
-The handshake registers of each domain, its synchronizer stages included, are
-cleared while either synchronized reset of that domain is asserted. A reset of
-either domain therefore clears both ends of the handshake. Both copies assert
-asynchronously from the same pin, so both ends are held before either toggle
-can move, and both leave reset with their toggles at 0. On release the core
+The handshake registers of each domain are cleared while either synchronized
+reset of that domain is asserted. A reset of either domain therefore clears
+both ends of the handshake. Both copies assert asynchronously from the same
+pin, so both ends are held before either toggle can move, and both leave reset
+with their toggles at 0. The toggles' synchronizer stages have no reset. They
+hold 0 before either end leaves reset, because both toggles are cleared at
+once and both clocks run while a reset is held. On release the core
 end follows the ring end through a core-domain synchronizer, so it leaves
 reset two core clock edges after the ring end does, and ``ring_clk`` must run
 for the core end to leave reset. No transfer is created
