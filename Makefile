@@ -45,6 +45,7 @@ include scripts/reports/paths.mk
 include eco/eco.mk
 include eco/rev2/eco2.mk
 include eco/rev2/variant.mk
+include rev3/rev3.mk
 include grade/grade.mk
 include tools/eco.mk
 endif
@@ -103,57 +104,24 @@ model:
 	$(MAKE) -C model/murphi
 
 # Whole sign-off run on the routed design, sign-off's power and ir on the
-# sustained workload, then the project's own checks, on the base, on the
-# metal changes, revisions 1 and 2, and on the 950 MHz grade
+# sustained workload, then the project's own checks, on revision 3 and on
+# the 950 MHz grade
 #
-# Two whole runs fit in memory side by side, but not beside two more
-# sustained runs and checks, so revision 2's waits for the base's and the
-# grade's for revision 2's. Each runs beside the sustained runs and checks
-# of the designs before it.
-# SIGNOFF_OPTIONS passes options such as --release to every whole run.
+# Both are laid out side by side, and their two whole runs fit in memory side
+# by side. SIGNOFF_OPTIONS passes options such as --release to both whole runs.
+# The base and the metal changes of revisions 1 and 2 are outside this target.
 SIGNOFF_THREADS ?= 7
 SIGNOFF_OPTIONS ?=
 
-.PHONY: signoff-base signoff-base-run signoff-eco signoff-eco-run signoff-eco2 signoff-eco2-run \
-	signoff-950 signoff-950-run
-
-signoff: gds views eco eco-gds eco-views eco2 eco2-gds eco2-views grade grade-gds grade-views
-	$(MAKE) -j 4 signoff-base signoff-eco signoff-eco2 signoff-950
-
-signoff-base-run:
-	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) $(SIGNOFF_CONFIG)
-
-signoff-base: signoff-base-run
-	$(MAKE) ir-signoff-sustained
-	$(MAKE) checks
-
-signoff-eco-run:
-	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) $(ECO_CONFIG)
-
-signoff-eco: signoff-eco-run
-	$(MAKE) eco-ir-signoff-sustained
-	$(MAKE) eco-checks
-
-signoff-eco2-run: | signoff-base-run
-	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) $(ECO2_CONFIG)
-
-signoff-eco2: signoff-eco2-run
-	$(MAKE) eco2-ir-signoff-sustained
-	$(MAKE) eco2-checks
-
-signoff-950-run: | signoff-eco2-run
-	$(MAKE) grade-signoff-run
-
-signoff-950: signoff-950-run
-	$(MAKE) grade-ir-signoff-sustained
-	$(MAKE) grade-checks
+signoff: rev3 rev3-gds rev3-views grade grade-gds grade-views
+	$(MAKE) -j 2 rev3-signoff grade-signoff
 
 # Small routed picture for the README, from the routed layout picture
 doc/quilotoa_rtx.png: $(FLOW_RESULTS)/$(DESIGN)_routed.png
 	convert $< -resize 480x -colors 64 $@
 
 # Continuous integration
-ci: bench detail_place equivalence early floorplan-check
+ci: rev3-bench-full rev3-place rev3-equivalence rev3-early rev3-floorplan-check
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -257,19 +257,7 @@ $(ECO2_DIR)/eco2_change.png: $(ECO2_DIR)/6_final.def $(ECO2_DIR)/changed_nets.tx
 doc/eco2_change.png: $(ECO2_DIR)/eco2_change.png
 	convert $< -resize 480x -colors 64 $@
 
-# Revision 2's random run over seeds, core clock periods and ring phases.
-# The whole sweep (80 seeds at 1.176 and 1.052 ns, 40 at eight other periods)
-# runs outside CI; CI runs a few drawn ring phases at both signed-off periods.
-SWEEP_JOBS ?= 6
-
-.PHONY: sweep sweep-ci order-cases
-
-sweep: $(ECO2_SOURCE)
-	python3 scripts/sweep_random.py --design $(ECO2_SOURCE) --out build/sweep --jobs $(SWEEP_JOBS)
-
-sweep-ci: $(ECO2_SOURCE)
-	python3 scripts/sweep_random.py --design $(ECO2_SOURCE) --out build/sweep_ci \
-		--signed-seeds 101-104 --other-periods "" --jobs 4
+.PHONY: order-cases
 
 # The order cases at four ring phases, and with each correction of the bench taken out
 order-cases: $(ECO2_SOURCE)

@@ -8,10 +8,13 @@ HANDOFF_SIGNOFF ?= build/signoff/$(DESIGN)
 HANDOFF_SUSTAINED ?= build/signoff/$(DESIGN)-sustained
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 
-.PHONY: handoff handoff-rev1 handoff-base handoff-cases
+.PHONY: handoff handoff-rev2 handoff-rev1 handoff-base handoff-cases
 
-# Revision 2, the second metal change, is the block that is handed off
-handoff:
+# Revision 3 is the block that is handed off
+handoff: handoff-rev3
+
+# Revision 2, the second metal change
+handoff-rev2:
 	$(HANDOFF_PYTHON) scripts/handoff/handoff.py --stages $(ECO2_DIR) --signoff $(ECO2_SIGNOFF) \
 		--sustained $(ECO2_SUSTAINED) --out $(ECO2_DIR)/handoff
 
@@ -29,5 +32,5 @@ handoff-base:
 HANDOFF_CASES := build/handoff_cases
 
 handoff-cases:
-	@HANDOFF_PYTHON=$(HANDOFF_PYTHON) tests/cases/handoff_bad.sh $(BUILD_DIR) $(HANDOFF_SIGNOFF) \
-		$(HANDOFF_SUSTAINED) $(HANDOFF_CASES)
+	@HANDOFF_PYTHON=$(HANDOFF_PYTHON) tests/cases/handoff_bad.sh $(REV3_DIR) $(REV3_SIGNOFF) \
+		$(REV3_SUSTAINED) $(HANDOFF_CASES)
