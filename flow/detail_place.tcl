@@ -6,6 +6,22 @@ open_stage 3_2_scan_stitch
 # Buffer the ports
 buffer_ports
 
+# Keep a buffer at each reset pin
+# Setup repair took out synthesis's buffer of ring_rst_n in one layout, whose
+# paths to the synchronizer clears are far from critical, and sign-off wants a
+# buffer at every digital port.
+foreach port {rst_n ring_rst_n} {
+  set loads [get_pins -of_objects [get_nets $port]]
+  set buffer ""
+  if {[llength $loads] == 1 && [string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]} {
+    set buffer [get_cells -of_objects $loads]
+  } else {
+    set buffer [insert_buffer -net $port -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${port}_port \
+      -net_name ${port}_port]
+  }
+  set_dont_touch $buffer
+}
+
 # Repair slew, load and long wires, then setup
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
