@@ -72,6 +72,8 @@ define expect_fail
 endef
 
 CHECKS_DIR_CASES := build/checks/cases
+# The timing model cases start from revision 3's views
+CHECK_CASES_STAGES ?= build/quilotoa_rtx_rev3
 
 check-cases:
 	@mkdir -p $(CHECKS_DIR_CASES)
@@ -94,13 +96,13 @@ check-cases:
 		$(CHECKS_CASES)/power_spare.v --rtl $(CHECKS_CASES)/power_spare_rtl.sv \
 		--bench $(CHECKS_CASES)/power_spare_tb.sv --bench-top power_spare_tb \
 		--sdc $(CHECKS_CASES)/power_same_load.sdc)
-	@$(CHECKS_PYTHON) $(CHECKS_CASES)/timing_model_late_clock.py $(CHECKS_STAGES)/views/quilotoa_rtx_SS.lib \
+	@$(CHECKS_PYTHON) $(CHECKS_CASES)/timing_model_late_clock.py $(CHECK_CASES_STAGES)/views/quilotoa_rtx_SS.lib \
 		$(CHECKS_DIR_CASES)/timing_model_late_clock_SS.lib
-	$(call expect_fail,timing_model_late_clock,$(CHECKS_PYTHON) $(CHECKS)/check_timing_model.py $(FINAL_DEF) \
+	$(call expect_fail,timing_model_late_clock,$(CHECKS_PYTHON) $(CHECKS)/check_timing_model.py $(CHECK_CASES_STAGES)/6_final.def \
 		--model $(abspath $(CHECKS_DIR_CASES))/timing_model_late_clock_{corner}.lib --corners SS)
-	@$(CHECKS_PYTHON) $(CHECKS_CASES)/timing_model_late_clock.py $(CHECKS_STAGES)/views/quilotoa_rtx_shift_SS.lib \
+	@$(CHECKS_PYTHON) $(CHECKS_CASES)/timing_model_late_clock.py $(CHECK_CASES_STAGES)/views/quilotoa_rtx_shift_SS.lib \
 		$(CHECKS_DIR_CASES)/timing_model_late_clock_shift_SS.lib
-	$(call expect_fail,timing_model_late_clock_shift,$(CHECKS_PYTHON) $(CHECKS)/check_timing_model.py $(FINAL_DEF) \
+	$(call expect_fail,timing_model_late_clock_shift,$(CHECKS_PYTHON) $(CHECKS)/check_timing_model.py $(CHECK_CASES_STAGES)/6_final.def \
 		--shift-model $(abspath $(CHECKS_DIR_CASES))/timing_model_late_clock_shift_{corner}.lib --corners SS)
 	$(call expect_fail,pins_moved,$(CHECKS_PYTHON) $(CHECKS)/check_pin_plan.py $(CHECKS_CASES)/pins_moved.def)
 	$(call expect_fail,chains_far,$(CHECKS_PYTHON) $(CHECKS)/check_pin_plan.py $(CHECKS_CASES)/chains_far.def \
