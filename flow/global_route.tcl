@@ -9,10 +9,13 @@ open_routed_stage 4_1_cts
 # tightest gcells lie along the SRAM pin edges, where M2 and M3 carry the pin
 # access. Taking over 40% of M2 and a third of M3 from the global router leaves
 # those tracks to the detailed router, and the upper layers keep most of theirs.
-# Half of M2 left one gcell of the lane logic one track over.
+# Half of M2 left one gcell of the lane logic one track over. M6 and M7 carry
+# under a fifth of their tracks and no pin access, and a reserve of 20% there
+# left four M6 gcells of revision 3's lane logic one track over with free tracks.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.2
+set_global_routing_layer_adjustment M4-M5 0.2
+set_global_routing_layer_adjustment M6-M7 0.1
 
 # Route without overflow
 # The router accepts a few gcells over the reduced capacity, so the markers

@@ -172,21 +172,42 @@ dict for {clock flops} $domains {
   }
 }
 
-# Keep a first synchronizer stage off the end of every chain
+# End each chain at the flop nearest its scan output
+# The band's order ends at its bottom corner, which can lie far along the edge
+# from the chain's pin. A first synchronizer stage never ends a chain.
 set reordered {}
+set index 0
 foreach chain $chains {
   lassign $chain clock order
-  set end [expr {[llength $order] - 1}]
-  while {$end > 0 && [dict exists $first_stages [lindex $order $end]]} {
-    incr end -1
+  set bterm [$block findBTerm "$scan_out_port\[$index\]"]
+  if {$bterm == "NULL"} {
+    error "no port $scan_out_port\[$index\]"
   }
-  if {$end < 0 || [dict exists $first_stages [lindex $order $end]]} {
+  set pin [$bterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set end -1
+  set nearest 0
+  for {set position 0} {$position < [llength $order]} {incr position} {
+    set inst [lindex $order $position]
+    if {[dict exists $first_stages $inst]} {
+      continue
+    }
+    lassign [centre $inst] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$end < 0 || $distance < $nearest} {
+      set end $position
+      set nearest $distance
+    }
+  }
+  if {$end < 0} {
     error "chain on $clock holds only first synchronizer stages"
   }
   set tail [lindex $order $end]
   set order [lreplace $order $end $end]
   lappend order $tail
   lappend reordered [list $clock $order]
+  incr index
 }
 set chains $reordered
 

@@ -92,7 +92,6 @@ grade-checks: $(GRADE_SOURCE)
 	$(CHECKS_PYTHON) $(CHECKS)/check_clock.py $(GRADE_DIR)/6_final.def --parasitics $(GRADE_DIR)/6_final_TT.spef \
 		--sdc $(GRADE_SDC)/func.sdc --port-offset $(GRADE_PORT_OFFSET_PS)
 	$(CHECKS_PYTHON) $(CHECKS)/check_vt_share.py $(GRADE_DIR)/6_final.v
-	$(MAKE) check-utilization CHECKS_DIR=$(GRADE_CHECKS_DIR) CHECKS_STAGES=$(GRADE_DIR)
 	$(CHECKS_PYTHON) $(CHECKS)/check_power_ratio.py $(GRADE_DIR)/6_final.v --def $(GRADE_DIR)/6_final.def \
 		--spef $(GRADE_DIR)/6_final_TT.spef --sdc $(GRADE_SDC)/func.sdc --design $(GRADE_SOURCE) \
 		--rtl $(REV3_RTL_FILES) $(addprefix tb/macros/,$(addsuffix .v,$(MACROS))) --bench $(REV3_BENCH_FILES)
@@ -100,6 +99,10 @@ grade-checks: $(GRADE_SOURCE)
 	$(CHECKS_PYTHON) $(CHECKS)/check_pin_plan.py $(GRADE_DIR)/6_final.def --doc $(PIN_TABLE) \
 		--chains $(GRADE_DIR)/4_1_scan_chains.txt
 	+$(GRADE_MAKE) scan-enable-report SCAN_ENABLE_DIR=build/scan_enable_950
+	@# The outline is the base's, fixed at RTL freeze, and the grade carries
+	@# revision 3's added cells in it, so this check fails the grade (a listed
+	@# miss). It runs last so that every other check has run.
+	$(MAKE) check-utilization CHECKS_DIR=$(GRADE_CHECKS_DIR) CHECKS_STAGES=$(GRADE_DIR)
 
 # Clock arrival at the port registers and the port paths of the grade
 grade-ports: $(GRADE_SOURCE)

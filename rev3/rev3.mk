@@ -91,7 +91,6 @@ rev3-checks: $(REV3_SOURCE)
 	$(CHECKS_PYTHON) $(CHECKS)/check_fourstate.py --rtl --design $(REV3_SOURCE) --netlist $(REV3_DIR)/6_final.v
 	$(CHECKS_PYTHON) $(CHECKS)/check_clock.py $(REV3_DIR)/6_final.def --parasitics $(REV3_DIR)/6_final_TT.spef
 	$(CHECKS_PYTHON) $(CHECKS)/check_vt_share.py $(REV3_DIR)/6_final.v
-	$(MAKE) check-utilization CHECKS_DIR=$(REV3_CHECKS_DIR) CHECKS_STAGES=$(REV3_DIR)
 	$(CHECKS_PYTHON) $(CHECKS)/check_power_ratio.py $(REV3_DIR)/6_final.v --def $(REV3_DIR)/6_final.def \
 		--spef $(REV3_DIR)/6_final_TT.spef --design $(REV3_SOURCE) \
 		--rtl $(REV3_RTL_FILES) $(addprefix tb/macros/,$(addsuffix .v,$(MACROS))) --bench $(REV3_BENCH_FILES)
@@ -100,6 +99,10 @@ rev3-checks: $(REV3_SOURCE)
 		--chains $(REV3_DIR)/4_1_scan_chains.txt
 	+$(REV3_MAKE) scan-enable-report SCAN_ENABLE_DIR=build/scan_enable_rev3
 	$(MAKE) rev3-cases
+	@# The outline is the base's, fixed at RTL freeze, and revision 3's mends add
+	@# cells to it, so this check fails revision 3 (a listed miss). It runs last
+	@# so that every other check has run.
+	$(MAKE) check-utilization CHECKS_DIR=$(REV3_CHECKS_DIR) CHECKS_STAGES=$(REV3_DIR)
 
 # Clock arrival at the port registers and the port paths
 rev3-ports: $(REV3_SOURCE)
