@@ -46,6 +46,7 @@ include eco/eco.mk
 include eco/rev2/eco2.mk
 include eco/rev2/variant.mk
 include rev3/rev3.mk
+include rev3/cases.mk
 include grade/grade.mk
 include tools/eco.mk
 endif
@@ -121,7 +122,7 @@ doc/quilotoa_rtx.png: $(FLOW_RESULTS)/$(DESIGN)_routed.png
 	convert $< -resize 480x -colors 64 $@
 
 # Continuous integration
-ci: rev3-bench-full rev3-place rev3-equivalence rev3-early rev3-floorplan-check
+ci: rev3-bench-full rev3-place rev3-equivalence rev3-early rev3-floorplan-check rev3-cases
 
 clean:
 	rm -rf $(BUILD_DIR)
