@@ -367,8 +367,8 @@ Addr  Name        Type  Contents
 ====  ==========  ====  ======================================================
 0x00  ID          RO    0x51525458
 0x01  STATUS      RO    bit 0 core ready, bit 1 core access pending,
-                        bit 2 core access dropped (revisions 1 and 2)
-0x02  REV         RO    bits 7:0 metal revision (revisions 1 and 2)
+                        bit 2 core access dropped (revisions 1 to 3)
+0x02  REV         RO    bits 7:0 revision (revisions 1 to 3)
 0x04  CMD_BASE    RW    bits 23:0 base for an open command
 0x05  CMD_NEXT    RW    bits 23:0 next PSN for an open command
 0x06  CMD_EXEC    WO    bits 9:0 slot, bit 16 go-back, bits 25:24 op
@@ -402,16 +402,17 @@ Revisions
 Revision 0 is the base layout. Revision 1 is a metal-only change of it that
 adds REV and STATUS bit 2. Revision 2 is a second metal-only change, laid on
 revision 1, that closes a race in the status decision and keeps snapshots
-taken in a core reset out of COUNT0 to COUNT7. Read REV to tell them apart:
-revision 0 answers status 3, and revisions 1 and 2 answer status 0 with their
-number in bits 7:0 and 0 above.
+taken in a core reset out of COUNT0 to COUNT7. Revision 3 is revision 2's
+logic with three mends in the lanes and the input streams, laid out afresh.
+Read REV to tell them apart: revision 0 answers status 3, and revisions 1 to
+3 answer status 0 with their number in bits 7:0 and 0 above.
 A write to REV returns status 3 and has no effect. The revisions differ only
 where this section and Resets say so.
 
-The 950 MHz grade carries revision 2's logic, so REV reads 2 on it too and
-the ring behaves exactly as revision 2 does. REV numbers the metal revisions
-of one layout, and the grade is a layout of its own, so it cannot tell the
-grade from the 850 MHz revision 2. The NIC knows which part it was built
+The 950 MHz grade carries revision 3's logic, so REV reads 3 on it too and
+the block behaves exactly as revision 3 does. REV numbers the revisions of
+the logic, which both parts share, so it cannot tell the grade from the
+850 MHz revision 3. The NIC knows which part it was built
 with, and software must take the grade from there. A later metal change of
 either part takes the next REV value that neither part has used, so that a
 REV value never names two different logics.
@@ -452,7 +453,7 @@ reaches the two toggles of an idle handshake on different edges sets no bit.
 
    * - Case
      - Revision 1
-     - Revision 2
+     - Revisions 2 and 3
    * - Core reset arrives on the status byte's edge
      - Byte 0 and never launched, bit 2 clear (the race)
      - Byte and launch agree: not ready, or done and bit 2 set
@@ -466,6 +467,37 @@ reaches the two toggles of an idle handshake on different edges sets no bit.
    * - First access after a core reset ends
      - Status 0 from the edge after ready returns
      - Status 1 for one edge longer
+
+Revision 3 keeps these and mends three faults of the earlier revisions. A
+go-back slot owes only while its resume PSN is behind its next PSN after
+every update, as Draining says. A window resend issues only in a slot that
+neither the queue head nor a drain can use, so a saturated lane gives the
+queue and drain rates of the Quilotoa-RTX specification (Throughput and
+latency) whatever ``window_ready`` does. ``nack_ready`` and ``trim_ready`` are
+low at every ``clk`` edge at which the core is in reset (see Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Revisions 0 to 2
+     - Revision 3
+   * - A go-back record leaves the resume PSN at or past the next PSN, and a
+       later record moves the next PSN before a drain runs
+     - The slot owes again from the resume PSN to the new next PSN
+     - The slot owes nothing
+   * - A go-back loss at or beyond the next PSN, then a record that moves the
+       next PSN before a drain runs
+     - The PSNs from the loss to the new next PSN are sent
+     - Nothing is stored or sent
+   * - One lane saturated with NACKs that each move a base, ``window_ready``
+       high in 30% of the cycles (``make rev3-cases``)
+     - 0.275 queue operations a cycle
+     - 0.333 queue operations a cycle
+   * - A record offered with ready high at the first ``clk`` edge after
+       ``rst_n`` falls
+     - Taken and dropped with the queues
+     - Not taken, because ready is low
 
 Counters
 ~~~~~~~~
@@ -492,11 +524,13 @@ Resets
 ------
 
 Each reset is asynchronous at its pin and synchronized into its own domain.
-The synchronized reset asserts at once, but the registers behind it use it
-synchronously, so both clocks must run while a reset is asserted. From the
-first rising edge of ``clk`` after ``rst_n`` falls until the clearing sweep
-ends, ``nack_ready``, ``trim_ready``, ``burst_valid`` and ``window_valid`` are
-low. From the first rising edge of ``ring_clk`` after ``ring_rst_n`` falls
+The synchronized reset asserts at once, but most registers behind it use it
+synchronously, so both clocks must run while a reset is asserted. The
+synchronized core reset clears ``nack_ready`` and ``trim_ready`` as it
+asserts, so they are low at every rising edge of ``clk`` at which the core is
+in reset, and no record is taken there. They stay low until the clearing
+sweep ends. ``burst_valid`` and ``window_valid`` are low from the first rising
+edge of ``clk`` after ``rst_n`` falls until the sweep ends. From the first rising edge of ``ring_clk`` after ``ring_rst_n`` falls
 until it rises, ``ring_out_valid`` is low and ring input is ignored.
 ``burst_data`` and ``window_data`` are not reset, so they are unknown until
 their first record and carry meaning only while their valid is high.
@@ -512,7 +546,7 @@ as they are, and clears the ring's own registers. A reset of the core alone
 leaves CMD_BASE, CMD_NEXT and the last snapshot in the ring, and core
 accesses return status 1 until the core's sweep ends.
 
-In revisions 1 and 2 a reset of the core alone sets STATUS bit 2 when it
+In revisions 1 to 3 a reset of the core alone sets STATUS bit 2 when it
 drops an access, and a reset of the core with no access pending leaves the
 bit as it is (in revision 1, only if the reset reaches both toggles on one
 edge). A ring reset clears the bit, also when it meets a drop or a reset of the
@@ -524,8 +558,8 @@ A snapshot whose acknowledge reaches the ring on the edge at which a core
 reset clears the handshake is taken as complete. In revisions 0 and 1 its
 counters may have been read during the reset, because the core's snapshot
 register reloads while the core is in reset, so take the snapshot again after
-a core reset. Revision 2 keeps that register shut in reset, so the copy holds
-the counts taken at the SNAP, before the reset. In revision 2 the snapshot
+a core reset. Revisions 2 and 3 keep that register shut in reset, so the copy
+holds the counts taken at the SNAP, before the reset. In revisions 2 and 3 the snapshot
 register is unknown after power-up until the first SNAP completes, and COUNT0
 to COUNT7 read 0 until then, as the ring reset leaves them.
 
@@ -534,16 +568,16 @@ Where requests meet
 
 The order of outcomes where two requests meet on one resource:
 
-- A drop and a STATUS read in the same ``ring_clk`` cycle (revisions 1 and 2):
+- A drop and a STATUS read in the same ``ring_clk`` cycle (revisions 1 to 3):
   the read returns bit 2 set and clears it, so the drop is reported once. A
   drop found one cycle after the read's data byte 0 sets the bit for the next
   read.
-- A ring reset and a drop (revisions 1 and 2): the ring reset wins, and bit 2
+- A ring reset and a drop (revisions 1 to 3): the ring reset wins, and bit 2
   is clear after it, whichever reset is released first.
-- A core reset and a write's status byte on one ``ring_clk`` edge (revision
-  2): the byte and the launch take the registered ready, so the write is
+- A core reset and a write's status byte on one ``ring_clk`` edge (revisions
+  2 and 3): the byte and the launch take the registered ready, so the write is
   answered 1, or answered 0 and then either completes or sets bit 2.
-- A snapshot's acknowledge and a core reset's clearing edge (revision 2): the
+- A snapshot's acknowledge and a core reset's clearing edge (revisions 2 and 3): the
   copy is taken and holds the counts from before the reset.
 - Back-to-back records of one stream on one slot are applied in acceptance
   order. The second sees the first's result.

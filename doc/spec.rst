@@ -117,11 +117,13 @@ operation, counted from its read edge R.
        compares, the reload and clipping decisions, and the rebased 14-bit
        offsets.
    * - R + 1
-     - The row, the state and the precomputed offsets are captured.
+     - The row, the state and the precomputed offsets are captured. The
+       pending bit is written, but for a go-back NACK or trim, and the
+       drain-in-flight bit cleared. A drain's burst enters its lane queue.
    * - R + 2
-     - The list update result is captured in the SRAM write registers. The
-       pending bit is written and the drain-in-flight bit cleared. A burst or
-       window update enters its lane queue, and the counters count.
+     - The list update result is captured in the SRAM write registers, and a
+       go-back NACK or trim writes its pending bit from it. A window update
+       enters its lane queue, and the counters count.
    * - R + 3
      - Both SRAMs write the row.
 
@@ -175,7 +177,12 @@ reference model implements them.
   whose whole range lay below the base.
 * A go-back slot owes the PSNs from its resume PSN up to the next PSN. It owes
   nothing when the resume PSN is not behind the next PSN in serial order, so a
-  go-back loss at or beyond the next PSN is not stored.
+  go-back loss at or beyond the next PSN is not stored. Every update sets the
+  owed bit only when the resume PSN it leaves is behind the next PSN it
+  leaves. The update cycle compares both resume candidates (the stored one,
+  raised to the base, and the inserted first PSN) with the new next PSN, so a
+  go-back NACK or trim writes its pending bit there, one edge after the other
+  operations.
 * A NACK sends a window update when it leaves the base at a different value,
   and on every open-bit-0 load, because the window controller may never have
   seen the value already stored (a provisional base, say). A trim never sends
@@ -370,7 +377,12 @@ Resets
 two reset synchronizers of two stages each, asserting asynchronously and
 releasing on its own clock: one for its own reset and one for the other
 domain's reset. Registers use the synchronized resets synchronously, because
-ASAP7's scan flop has no asynchronous reset.
+ASAP7's scan flop has no asynchronous reset. The two exceptions are the
+registers of ``nack_ready`` and ``trim_ready``, which the synchronized core
+reset clears asynchronously, so that neither ready is high at an edge at
+which the core is in reset. They are flops with an asynchronous reset and
+stay out of the scan chains, and the release at their clear pins is timed
+as recovery and removal from the synchronizer.
 
 The handshake registers of each domain are cleared while either synchronized
 reset of that domain is asserted. A reset of either domain therefore clears
@@ -414,7 +426,7 @@ edge more for the synchronizer on silicon.
 
 Clock gates are the kit's ICG cells behind the clock-gate wrapper. The wrapper
 ORs the synchronized reset into the enable, so a gated register that has a
-reset still sees it. Revision 2 keeps the core's snapshot gate shut in reset
+reset still sees it. Revisions 2 and 3 keep the core's snapshot gate shut in reset
 instead, because the snapshot register has no reset and must keep the counts
 of a SNAP that a core reset overtakes.
 
@@ -892,7 +904,10 @@ to the first edge at which ``burst_valid`` is high, with no other traffic.
    * - Total, budget 16
      - 11 to 12
 
-The bench measures this figure in its first-burst run.
+The bench measures this figure in its first-burst run. A go-back slot writes
+its pending bit one edge later, so its first burst can take 2 cycles more
+(14 cycles in revision 3's first-burst run, against 12 for a selective
+slot).
 
 Scan
 ----
@@ -988,8 +1003,8 @@ Targets
 -------------
 
 The 950 MHz grade is a faster part for the same slot of the NIC floorplan.
-It carries revision 2's logic, that is the base RTL with both metal
-revisions' changes, so REV reads 2 on it as on revision 2. The grade is
+It carries revision 3's logic, that is the base RTL with the changes of
+revisions 1 to 3, so REV reads 3 on it as on revision 3. The grade is
 synthesized and laid out afresh at its own period on the base's outline, pin
 plan, bumps and M8/M9 grid, with the same floorplan rules, spare cells and
 16 scan chains. Its sign-off configuration is ``quilotoa_rtx_950``.
@@ -1107,6 +1122,18 @@ lower nets rather than from ``launch_snap``. Taps of this kind name nets as
 synthesis named them in the frozen database, so they hold for that database
 alone.
 
+Revision 3 is not a metal change. Its go-back mend compares two 24-bit
+PSNs with the new next PSN in every lane's update cycle, and its reset mend
+gives the two input readies an asynchronous clear, which no spare flop has.
+The spare clusters cannot take either, so revision 3 is synthesized and laid
+out afresh at 1.176 ns on the base's outline, pin plan, bumps and M8/M9 grid,
+with the same floorplan rules, spare cells and 16 scan chains, as the grade
+is. Its sources are the base RTL and bench with the patches of revisions 1
+to 3 applied in turn (``rev3/``), and its sign-off configuration is
+``quilotoa_rtx_rev3``. The scripts of the metal changes of revisions 1 and 2
+stay in ``eco/`` but are outside ``make signoff`` and CI, and they ran last
+at commit 64246d7 (release 1.6).
+
 A spare flop joins a scan chain in metal between two consecutive flops of its
 chain that share its clock leaf. The link's net moves from the second flop's
 SI to the spare's SI, the spare's QN drives the second flop's SI, and its SE
@@ -1118,9 +1145,10 @@ it by 36.6 ps or more without a delay cell.
 
 To make the next metal-only change:
 
-#. Write the RTL change as a patch on the frozen RTL (``eco/`` holds
-   revision 1's as ``rtl.patch``) and the test additions as a patch on the
-   locked testbench (``bench.patch``), applied to a copy by
+#. Write the RTL change as a patch on the frozen RTL, after those of the
+   revisions it builds on (``eco/`` holds revision 1's as ``rtl.patch``, and
+   ``rev3/`` revision 3's), and the test additions as a patch on the
+   testbench in the same way (``bench.patch``), applied to a copy by
    ``eco/source.py``. Have the change reviewed from the specification and
    the patch alone, and put the findings into the design review.
 #. Write the changed cones as a module on the base's nets (as
@@ -1131,9 +1159,9 @@ To make the next metal-only change:
    inverters and two NOR2 of the common kinds.
 #. Make a new folder and configuration for the revision (as ``eco/rev2/``
    with ``eco2.mk`` and ``signoff/quilotoa_rtx_eco2.toml``), starting from
-   the last released database, whose final DEF is the ``start`` of the
-   frozen table. A change on top of revision 2 starts from revision 2's
-   final DEF and chain order, and finds the used spares taken, because their
+   the last released database of the part (revision 3's or the grade's),
+   whose final DEF is the ``start`` of the frozen table. A change on a change
+   starts from the final DEF and chain order of the change before it, and finds the used spares taken, because their
    inputs no longer sit on the tie net. List by name, under ``except``, each
    spare flop that joins a clock tree.
 #. Prefer taps on nets where the old logic already forms a term, and move
@@ -1150,8 +1178,8 @@ To make the next metal-only change:
 #. A hold miss on the new wires is mended with a spare delay cell or buffer
    mapped into the path in the same way, never with a new cell. Each cluster
    holds two HB1xp67 delay cells and two BUFx2.
-#. Run the change's sign-off configuration and its project checks (``make
-   signoff`` runs every revision). The frozen check must show no cell added,
+#. Run the change's sign-off configuration and its project checks, and add
+   both to ``make signoff``. The frozen check must show no cell added,
    removed, moved or resized and no change above the top layer, and the
    equivalence checks must prove the changed layout equal to the patched
    RTL.
