@@ -114,7 +114,7 @@ model:
 SIGNOFF_THREADS ?= 7
 SIGNOFF_OPTIONS ?=
 
-signoff: rev3 rev3-gds rev3-views grade grade-gds grade-views
+signoff: rev3-build grade-build
 	$(MAKE) -j 2 rev3-signoff grade-signoff
 
 # Small routed picture for the README, from the routed layout picture

@@ -38,6 +38,9 @@ failed in release 1.6's sweeps over seeds, core periods and ring phases, slot
 by slot against the reference model in the order the lanes issued the
 requests (run record ``runs/random_phase.rst``). Each failure was traced to
 the bench's scoreboard; the lanes agreed with the model on every update.
+Rows 53 to 55 are faults of revision 2's RTL, which the grade carried too,
+shown at the ports at ``LANES = 4`` and ``LANES = 2`` after release 1.6.
+Revision 3 mends each at its cause (run record ``runs/rev3.rst``).
 
 The bench runs named in the last column are those of the top-level testbench
 (``+test=NAME``). The self-test of the reference model is
@@ -530,3 +533,37 @@ The bench runs named in the last column are those of the top-level testbench
        base and revision 1 benches keep the fault, as listed.
      - ``directed``, order cases 104 to 107 (105 to 107 fail without the
        correction); ``make order-cases``
+   * - 53
+     - A go-back slot owes B+20 to B+99 with drains held. An ACK to B+100
+       raises the resume PSN to the next PSN B+100, so nothing is owed, and
+       an ACK-only NACK 1 to 8 cycles later moves the next PSN to B+300. 13
+       bursts B+100 to B+299 follow, which no record reported lost. A go-back
+       loss beyond the next PSN, or a trim after the ACK, revives a range in
+       the same way.
+     - Serious
+     - Revision 3. Every update sets the owed bit only when the resume PSN it
+       leaves is behind the next PSN it leaves, compared in the update
+       cycle, and a go-back NACK or trim writes its pending bit from that
+       result one edge later.
+     - ``directed`` (``goback_resume``, 13 cases); ``make rev3-cases``
+   * - 54
+     - One lane saturated with NACKs that each move a base, ``window_ready``
+       high in 30% of the cycles. A window resend passed over three times
+       took the next issue slot ahead of the queue head, and the lane took
+       0.275 queue operations a cycle against the 0.33 of the saturation
+       limit (``make rev3-cases``). ``LANES = 2`` was not run here.
+     - Serious
+     - Revision 3. A resend issues only in a slot that neither the queue
+       head nor a drain can use, and its mark keeps it while it waits.
+     - ``saturate`` (``resend_slots``, 3,000 cycles, bound 0.33);
+       ``make rev3-cases``
+   * - 55
+     - ``rst_n`` falls 1 to 390 ps before a ``clk`` edge with a NACK or trim
+       offered. The ready register, cleared only at that edge, is still
+       high there while the asynchronously asserted core reset clears the
+       skid register, so the record is handed over and lost.
+     - Serious
+     - Revision 3. The synchronized core reset clears the ready registers
+       asynchronously. They are out of the scan chains, and the release at
+       their clear pins is timed as recovery and removal.
+     - ``core_reset`` (``reset_edge``, 6 cases); ``make rev3-cases``

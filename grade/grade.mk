@@ -20,7 +20,7 @@ GRADE_SIGNOFF := build/signoff/$(DESIGN)_950
 GRADE_SUSTAINED := build/signoff/$(DESIGN)_950-sustained
 GRADE_CHECKS_DIR := build/checks_950
 
-.PHONY: grade-source grade-synth grade-place grade grade-gds grade-views grade-picture \
+.PHONY: grade-source grade-synth grade-place grade grade-gds grade-views grade-picture grade-build \
 	grade-early grade-bench grade-equivalence grade-floorplan-check
 
 # Revision 3's patched sources with the grade's clock period and constraints
@@ -50,6 +50,11 @@ grade-views: $(GRADE_SOURCE)
 
 grade-picture: $(GRADE_SOURCE)
 	+$(GRADE_MAKE) routed_picture
+
+# The final database, GDS and views in one make, so that a parallel make
+# never runs two layouts of the grade into the same folder
+grade-build: $(GRADE_SOURCE)
+	+$(GRADE_MAKE) final gds views
 
 # Continuous integration: sign-off's early checks on the placed grade, its
 # floorplan checks and the equivalence of its placed netlist with the RTL

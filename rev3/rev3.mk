@@ -14,7 +14,7 @@ REV3_RTL_FILES = $(addprefix $(REV3_DIR)/src/,$(RTL_FILES))
 REV3_BENCH_FILES = $(addprefix $(REV3_DIR)/src/,$(BENCH_FILES))
 REV3_MAKE = $(MAKE) DESIGN_JSON=$(REV3_SOURCE) BUILD_DIR=$(REV3_DIR) SIGNOFF_CONFIG=$(REV3_CONFIG)
 
-.PHONY: rev3-source rev3-synth rev3-place rev3 rev3-gds rev3-views rev3-picture rev3-bench rev3-bench-full \
+.PHONY: rev3-source rev3-synth rev3-place rev3 rev3-gds rev3-views rev3-picture rev3-bench rev3-bench-full rev3-build \
 	rev3-early rev3-equivalence rev3-floorplan-check
 
 # Patched copy of the sources, revisions 1 and 2 first
@@ -45,6 +45,11 @@ rev3-views: $(REV3_SOURCE)
 
 rev3-picture: $(REV3_SOURCE)
 	+$(REV3_MAKE) routed_picture
+
+# The final database, GDS and views in one make, so that a parallel make
+# never runs two layouts of revision 3 into the same folder
+rev3-build: $(REV3_SOURCE)
+	+$(REV3_MAKE) final gds views
 
 # Continuous integration: the bench, sign-off's early checks, the floorplan
 # checks and the equivalence of the placed netlist with the RTL
