@@ -117,8 +117,13 @@ SIGNOFF_OPTIONS ?=
 signoff: rev3-build grade-build
 	$(MAKE) -j 2 rev3-signoff grade-signoff
 
-# Small routed picture for the README, from the routed layout picture
-doc/quilotoa_rtx.png: $(FLOW_RESULTS)/$(DESIGN)_routed.png
+# Small routed pictures for the README and the integration guide, from the
+# routed layout pictures of revision 3 and the grade (make rev3-picture
+# grade-picture)
+doc/quilotoa_rtx.png: build/$(DESIGN)_rev3/$(DESIGN)_routed.png
+	convert $< -resize 480x -colors 64 $@
+
+doc/quilotoa_rtx_950.png: build/$(DESIGN)_950/$(DESIGN)_routed.png
 	convert $< -resize 480x -colors 64 $@
 
 # Continuous integration
