@@ -1,7 +1,7 @@
 Quilotoa-RTX integration
 ========================
 
-Quilotoa-RTX (``quilotoa_rtx``) is a flat ASAP7 block of 70,519 placed cells
+Quilotoa-RTX (``quilotoa_rtx``) is a flat ASAP7 block of 70,588 placed cells
 with four lanes and eight SRAMs. It runs on the 850 MHz core clock ``clk``
 and on the 100 MHz register-ring clock ``ring_clk``, and it carries 16 scan
 chains. It takes NACK records and trim notices on its west edge and sends
@@ -10,62 +10,42 @@ registers over the ring on its south edge. The ports and the record formats
 are given in the Quilotoa-RTX interface, and this guide adds what you need to
 place, feed, clock and test the block in the NIC top level.
 
-You receive revision 2, which release 1.6 hands off as it was released in 1.4.
-Release 1.5 added a 950 MHz grade of revision 2's logic (see 950 MHz grade).
-Release 1.6 changes no RTL and no layout: it traced every random draw of
-revision 2's bench that failed over seeds, core periods and ring clock phases
-to the bench's scoreboard, corrected revision 2's bench, which the grade also
-runs, and added directed cases of the order in which records, drains and ring
-commands meet (``runs/random_phase.rst``). The NIC top level therefore takes
-revision 2 at 850 MHz, or the grade at 950 MHz, as before; there is no
-revision 3. Revision 0 is the base layout, with 56 clusters of spare cells.
-Revision 1 is a metal-only change of it that adds REV and STATUS bit 2 on the
-register ring. Revision 2 is a second metal-only change, laid on revision 1,
-that registers the core's ready for the ring's status decisions, withholds a
-launch from a core that is not ready, keeps the core's snapshot shut during a
-core reset and makes REV read 2 (see Register ring). All four were built by
-``make signoff`` from a clean checkout of commit 64246d7 (run
-``release_1_6``), and the whole sign-off run of each gave SIGNOFF PASS as a
-release run. The routed databases of revisions 0, 1 and 2 (``6_final.def``,
-sha256 724254f0efde, c5a77b89bb89 and 1f186630deb2) are those of release 1.4
-and of the recorded runs ``signoff_spares``, ``signoff_eco1`` and
-``signoff_eco2``, and the grade's (0b77d20538a2) is that of run
-``signoff_950b``. The figures below were measured on revision 2's database
-in run ``signoff_eco2``, in the project's checks of its development build
-(``make eco2-checks``), or by the report that they name on the same
-database. Where a figure equals that of revision 1 in run ``release_1_3``,
-the text says so. Figures that rest on the SRAMs' typical-only views are
+You receive revision 3 at 850 MHz, or the 950 MHz grade, which carries the
+same logic at a 1.052 ns core period (see 950 MHz grade). Revision 3 is
+revision 2's logic with three mends, which close rows 53 to 55 of the
+Quilotoa-RTX design review:
+
+- A go-back slot owes PSNs only while its resume PSN is behind its next PSN
+  after every update, so a record that later moves the next PSN can't make
+  the slot send PSNs that no record reported lost.
+- A window resend issues only in a slot that neither the queue head nor a
+  drain can use, so a saturated lane keeps its queue and drain rates whatever
+  ``window_ready`` does.
+- ``nack_ready`` and ``trim_ready`` are cleared asynchronously by the
+  synchronized core reset, so they are low at every ``clk`` edge at which the
+  core is in reset.
+
+The Quilotoa-RTX interface gives each case (Revisions, Resets). Revision 3 is
+not a metal change. It is synthesized and laid out afresh at 1.176 ns on the
+outline, pin plan, bumps and M8/M9 grid of the base layout, with sign-off
+configuration ``signoff/quilotoa_rtx_rev3.toml`` and build folder
+``build/quilotoa_rtx_rev3``. The grade is laid out afresh in the same way in
+``build/quilotoa_rtx_950``. Both carry the base's 56 clusters of spare cells
+(1,008 cells, 98.8 um2), all of them unused, for a later metal change.
+
+``make signoff`` builds and signs off these two parts. Release 1.7 is commit
+3dde572, and its release run ``release_1_7`` builds both from a clean
+checkout of that commit with ``make signoff SIGNOFF_OPTIONS=--release``.
+The release record (``runs/releases.rst``) gives the verdicts of run
+``release_1_7`` and the sha256 sums of its final DEFs. The figures below were
+measured on the same databases: sign-off's in runs ``signoff_rev3``
+(revision 3) and ``signoff_950c`` (grade), with the bench, coverage, mutants
+and gate simulation in runs ``signoff_rev3_bench`` and
+``signoff_950c_bench``, and the project's in ``make
+rev3-checks``, ``make grade-checks``, ``make rev3-ports``, ``make
+grade-ports``, ``make rev3-paths`` and ``make grade-paths``, or in the report
+that they name. Figures that rest on the SRAMs' typical-only views are
 estimates and are marked so.
-
-Release 1.4 has the RTL, outline, pin plan, port budgets, bumps, grid and
-constraints of release 1.3, and its revisions 0 and 1 are those of release
-1.3. The revisions are built as follows:
-
-- The base layout holds 1,008 spare cells (98.8 um2) in 56 clusters on a
-  21 um grid. Their inputs are tied low and their outputs open, and their
-  flops take no clock and join no chain.
-- Revision 1 uses 57 spare gates and two spare flops, and its wires change
-  only M1 to M5 and V1 to V4. Its cells, their places, the pins, the
-  abstract's outline and every layer from V5 up are those of revision 0.
-  The two spare flops join the ``ring_clk`` tree at existing leaves.
-- Revision 2 uses 12 more spare gates, from 5 clusters, and one more spare
-  flop (``spare_00_01_flop_0``, which holds ``core_ready_last``). It reroutes
-  43 nets, whose wires change only M1 to M5 and V1 to V4. Its cells, their
-  places, the pins, the abstract's outline and every layer from V5 up are
-  those of revision 1. The new flop joins the ``ring_clk`` tree at the
-  existing leaf ``clknet_leaf_13_ring_clk``, and revision 2 splices the
-  three spare flops of revisions 1 and 2 into scan chain 15 (see Scan and
-  test).
-
-Revision 2 closes the status race (Quilotoa-RTX design review, row 29), the
-snapshot taken in a core reset (row 30), the launch into a core that is not
-ready (row 34), the false drop of a split reset (row 35) and the registers of
-revisions 1 and 2 left off the scan chains (row 36). Revisions 0 and 1 are
-unchanged, so each keeps the faults of its own logic.
-
-Releases 1.0 (commit 2a4ab5f), 1.1 (commit ae94bf8) and 1.2 (commit
-f6eb9a0) can still be rebuilt from their commits. Release 1.3 is commit
-67c993a (run ``release_1_3``).
 
 Outline
 -------
@@ -93,10 +73,14 @@ placed in orientation N (R0).
      - The rows below the SRAM columns, with the ring node, the test logic
        and the clock entry
 
-The outline was frozen at the RTL freeze from the scan-inserted netlist at a
-starting utilization of 52%, and ``check-utilization`` gives 52.1% on the
-floorplan of the release database. The Quilotoa-RTX specification derives it
-(Floorplan, and RTL freeze).
+The outline was frozen at the RTL freeze from the base's scan-inserted
+netlist at a starting utilization of 52% (Quilotoa-RTX specification,
+Floorplan, and RTL freeze). Every part keeps it, so that the pins, bumps and
+grid below hold for all of them. Revision 3's mends add 119 um2 of cells at
+synthesis, so ``check-utilization`` gives 52.50% on revision 3's floorplan
+(``make rev3-checks``), and 52.79% on the grade's, which is synthesized at
+the shorter period (``make grade-checks``). Both lie outside the check's
+window of 52 +/- 0.5%, and the check fails both parts.
 
 Pins
 ----
@@ -105,8 +89,10 @@ Signal pins lie on three edges, and the north edge has none. The pin plan
 (``flow/pin_plan.tsv``) gives every signal pin its place, and the floorplan
 stage places each pin there once, fixed. No later stage moves a pin, so the
 positions below hold for every layout of this outline, and a change of them
-is a change of the plan. The CI floorplan check and ``make checks`` hold the
-placed and the final DEF to the plan pin by pin.
+is a change of the plan. The floorplan checks (``make rev3-floorplan-check``
+and ``make grade-floorplan-check``, in CI) hold the placed DEF to the plan
+pin by pin, and ``check-pin-plan`` in ``make rev3-checks`` and ``make
+grade-checks`` holds the final DEF to it.
 
 Pins on the west and east edges are M4 rectangles of 0.084 x 0.024 um, and
 pins on the south edge are M5 rectangles of 0.024 x 0.084 um, 0.084 um deep
@@ -140,10 +126,6 @@ edge), in um.
 
 That makes 148 pins on the west edge (y = 42.012 to 71.964), 116 on the east
 edge (y = 40.044 to 63.852) and 56 on the south edge (x = 7.788 to 187.404).
-
-Release 1.0 left the positions to the pin placer, so its buses were out of
-bit order and its pins differ from these. A top level built against the
-views of release 1.0 must be routed to the pins again.
 
 Power grid and bumps
 --------------------
@@ -206,8 +188,8 @@ Above M7 the block's grid is:
      - horizontal
      - 1.6 um
      - 6.25 um
-     - VDD at y = 4.688 + 6.25k (26 straps), VSS at y = 7.813 + 6.25k
-       (26 straps), each from x = 1.808 to 207.552
+     - VDD at y = 4.688 + 6.25k (26 straps) from x = 1.808 to 207.552,
+       VSS at y = 7.813 + 6.25k (26 straps) from x = 7.013 to 202.363
 
 The M9 straps are the block's VDD and VSS pins in the abstract. A VDD strap
 sits 1.562 um left of each bump column, so a pad covers two straps of its
@@ -215,18 +197,19 @@ net (at x - 1.562 and x + 4.688 for a VDD bump, x - 4.688 and
 x + 1.562 for a VSS bump). Below M8 the grid carries M7 straps (0.544 um at
 10.8 um), M6 and M5 straps (at 5.4 um), the M1 and M2 rails, and M5 straps
 over the SRAMs' M4 supply pins. The Quilotoa-RTX specification gives the
-reasons (Power grid and IR drop). The grid is the same as in release 1.0, and
-the strap counts above were counted again in the final DEF of release 1.1.
+reasons (Power grid and IR drop). The strap counts and extents above are
+those of the final DEFs of revision 3 and the grade, which have the same
+grid.
 
 The drop analysis fed each net only at the feed points that the power grid
-stage writes into the sign-off settings. Each bump gives four points, 2 um
-and 6 um above and below its centre, on each of the two straps of its net
-under the pad, so 8 points a bump and 48 a net. Your top must therefore
-provide these twelve bumps with the nets in the table, over a block placed at
-N with the bump centres at 25 + 50i um from its origin in x and in y. A
-flipped or rotated placement, or a bump grid at another offset, swaps or
-moves the nets under the pads, and the drop must then be analysed again with
-the new feed points.
+stage writes into the sign-off settings, and sign-off checks that the stage
+wrote the committed ones. Each bump gives four points, 2 um and 6 um above
+and below its centre, on each of the two straps of its net under the pad, so
+8 points a bump and 48 a net. Your top must therefore provide these twelve
+bumps with the nets in the table, over a block placed at N with the bump
+centres at 25 + 50i um from its origin in x and in y. A flipped or rotated
+placement, or a bump grid at another offset, swaps or moves the nets under
+the pads, and the drop must then be analysed again with the new feed points.
 
 The block routes signals on M2 to M7 (the clock on M4 to M7) above the cells'
 M1, and M8 and M9 carry the supply grid alone. The abstract obstructs every
@@ -246,9 +229,10 @@ on branches balanced to the same arrival as the rest.
 Port budgets count from the mean clock arrival at the block's registers, so
 you should clock the transmit scheduler, the receive pipeline and the window
 controller at the same insertion delay as the block's port registers. The
-figures below are measured from the clock pin, without the analysis derates.
+figures below are measured from the clock pin, without the analysis derates,
+on revision 3. The grade's are given under 950 MHz grade.
 
-.. list-table:: Clock tree of ``clk``
+.. list-table:: Clock tree of ``clk`` on revision 3
    :header-rows: 1
 
    * - Figure
@@ -257,52 +241,51 @@ figures below are measured from the clock pin, without the analysis derates.
      - FF
      - Source
    * - Insertion delay, latest sink
-     - 252.2 ps
-     - 190.4 ps
-     - 155.9 ps
+     - 250.5 ps
+     - 188.0 ps
+     - 153.3 ps
      - ``check-clock``
    * - Earliest sink
-     - 228.0 ps
-     - 169.3 ps
-     - 136.3 ps
+     - 218.4 ps
+     - 162.7 ps
+     - 129.7 ps
      - ``check-clock``
-   * - Skew over 11,255 register and SRAM clock pins
-     - 24.2 ps
-     - 21.1 ps
-     - 19.6 ps
+   * - Skew over 11,251 register and SRAM clock pins
+     - 32.1 ps
+     - 25.3 ps
+     - 23.6 ps
      - ``check-clock``
    * - Mean arrival, all sinks
-     - 241.1 ps
-     - 180.4 ps
-     - 146.5 ps
+     - 234.7 ps
+     - 174.8 ps
+     - 141.5 ps
      - ``check-clock``
    * - Mean arrival, 414 port registers
-     - 237.9 ps
-     - 177.7 ps
-     - 144.5 ps
-     - ``make port-clock``, below
+     - 231.2 ps
+     - 172.7 ps
+     - 140.2 ps
+     - ``make rev3-ports``, below
    * - Farthest port register from the mean of all sinks
-     - 13.1 ps
-     - 10.1 ps
-     - 8.5 ps
+     - 15.6 ps
+     - 10.6 ps
+     - 7.7 ps
      - ``check-clock``
 
 The limits are 350 ps of insertion delay and 80 ps of skew at each corner, and
 59 ps (5% of the period) between a port register and the mean. The
-``check-clock`` figures of the table come from ``make eco2-checks`` on
-revision 2's database, and each equals that of revision 1 in run
-``release_1_3``. The sign-off report of run ``signoff_eco2`` gives a mean
-clock arrival of 233.7 ps at SS, 175.8 ps at TT and 143.5 ps at FF, and port
-registers in ``func`` at most 12.4 ps from it. The sign-off extracts the
-routed database again with different settings and counts a different set of
-port registers, so its means lie up to 7.4 ps below the check's. The check's
-figures are taken on the SPEF that you receive, and are the ones your timing
-at the top will reproduce.
+``check-clock`` figures of the table come from ``make rev3-checks``. The
+sign-off report of run ``signoff_rev3`` gives a mean clock arrival of
+225.8 ps at SS, 168.9 ps at TT and 137.3 ps at FF, and port registers in
+``func`` at most 12.7 ps from it. The sign-off extracts the routed database
+again with different settings and counts a different set of port registers,
+so its means lie up to 8.9 ps below the check's. The check's figures are
+taken on the SPEF that you receive, and are the ones your timing at the top
+will reproduce.
 
 The port registers of each interface, and the mean of their clock arrival,
 are:
 
-.. list-table:: Clock arrival at the port registers
+.. list-table:: Clock arrival at the port registers of revision 3
    :header-rows: 1
    :widths: 28 12 20 20 20
 
@@ -313,29 +296,29 @@ are:
      - FF, mean (range)
    * - NACK records
      - 197
-     - 239.5 (236.6 to 240.9) ps
-     - 178.5 (175.3 to 180.9) ps
-     - 144.8 (141.4 to 147.4) ps
+     - 234.4 (227.7 to 242.0) ps
+     - 174.3 (170.1 to 178.9) ps
+     - 140.8 (137.9 to 143.9) ps
    * - Trim notices
      - 101
-     - 236.4 (231.4 to 242.3) ps
-     - 177.4 (174.2 to 180.9) ps
-     - 144.8 (141.4 to 147.4) ps
+     - 226.9 (219.1 to 231.8) ps
+     - 169.9 (164.3 to 173.6) ps
+     - 138.0 (133.9 to 141.1) ps
    * - Bursts
      - 66
-     - 235.3 (228.1 to 242.1) ps
-     - 175.6 (170.3 to 180.8) ps
-     - 142.3 (138.0 to 146.4) ps
+     - 232.2 (227.6 to 239.4) ps
+     - 174.5 (171.0 to 179.8) ps
+     - 142.7 (139.1 to 146.7) ps
    * - Window updates
      - 50
-     - 237.9 (228.5 to 244.9) ps
-     - 178.4 (171.9 to 183.4) ps
-     - 145.3 (140.4 to 149.2) ps
+     - 225.8 (221.2 to 234.6) ps
+     - 169.8 (167.1 to 175.2) ps
+     - 138.9 (137.3 to 142.0) ps
    * - Register ring (``ring_clk``)
      - 103
-     - 151.2 (149.2 to 155.5) ps
-     - 111.6 (110.5 to 114.8) ps
-     - 88.9 (88.3 to 91.3) ps
+     - 132.0 (130.9 to 132.6) ps
+     - 97.5 (96.8 to 98.5) ps
+     - 77.8 (76.9 to 79.7) ps
 
 The four core interfaces hold the 414 port registers of ``check-clock``
 between them, and no register serves two interfaces.
@@ -351,18 +334,13 @@ check does. For each interface it collects the registers that the input
 ports reach (``get_fanout -endpoints_only -only_cells``) and those that
 drive the output ports (``get_fanin -startpoints_only -only_cells``), leaves
 out clock gates, and averages ``arrival_max_rise`` over their clock pins.
-The table comes from ``make port-clock`` with ``PORT_STAGES`` set to
-revision 2's build folder (``build/quilotoa_rtx_eco2``). The figures of the
-four core interfaces differ from those of revision 1 by 0.1 ps at most. The
-ring's 103 port registers include the two spare flops that revision 1
-clocks, because they read ``ring_in_valid``. Revision 2's spare flop reads
-no ring input and drives no ring output, so it is not a port register.
+``make rev3-ports`` runs it on revision 3's build folder, and ``make
+grade-ports`` on the grade's, each followed by ``make port-report``.
 
-The ring clock's tree is small: 430 sinks, three of them the spare flops of
-revisions 1 and 2, 155.5 ps of insertion delay at SS (114.8 ps at TT,
-91.8 ps at FF) and 6.8 ps of skew at SS (4.5 ps at TT, 3.7 ps at FF), from
-``check-clock``. Its mean arrival is 150.2 ps at SS, 111.7 ps at TT and
-90.1 ps at FF.
+The ring clock's tree is small: 430 sinks, 133.6 ps of insertion delay at SS
+(99.7 ps at TT, 80.7 ps at FF) and 5.3 ps of skew at SS (5.2 ps at TT,
+5.1 ps at FF), from ``check-clock``. Its mean arrival is 130.7 ps at SS,
+96.7 ps at TT and 77.8 ps at FF.
 
 The timing models carry the insertion delay of both clocks as clock tree path
 tables, indexed by the slew at the clock pin, so your timing at the top sees
@@ -379,10 +357,12 @@ Resets
 
 ``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are active
 low and asynchronous at the pin. Each is synchronized into its domain by a
-two-stage synchronizer that asserts at once and releases on the domain's clock,
-and the registers use the synchronized reset synchronously. Both clocks must
-therefore run while their resets are asserted, and each pin must stay low for
-at least two cycles of the clock of its domain.
+two-stage synchronizer that asserts at once and releases on the domain's clock.
+The registers use the synchronized reset synchronously, except the
+``nack_ready`` and ``trim_ready`` registers, which the synchronized core reset
+clears asynchronously. Both clocks must therefore run while their resets are
+asserted, and each pin must stay low for at least two cycles of the clock of
+its domain.
 
 .. list-table::
    :header-rows: 1
@@ -392,7 +372,8 @@ at least two cycles of the clock of its domain.
      - While ``rst_n`` is asserted
      - While ``ring_rst_n`` is asserted
    * - ``nack_ready``, ``trim_ready``
-     - Low from the first ``clk`` edge, and until the clearing sweep ends
+     - Low at every ``clk`` edge from the fall of ``rst_n``, and until the
+       clearing sweep ends
      - Unaffected
    * - ``burst_valid``, ``window_valid``
      - Low from the first ``clk`` edge, and until the clearing sweep ends
@@ -401,12 +382,13 @@ at least two cycles of the clock of its domain.
      - Not reset, and they can change while their valid is low
      - Unaffected
    * - ``nack_*``, ``trim_*``, ``burst_ready``, ``window_ready`` inputs
-     - Ignored, because the readies are low and nothing is sent
+     - Ignored, because the readies are low and nothing is sent. A record
+       offered at the first ``clk`` edge is not taken.
      - Taken as usual
    * - ``ring_out_valid``, ``ring_out_data``
      - Frames keep passing, and core accesses return status 1 (core not
-       ready) until the sweep ends, in revision 2 for one ``ring_clk`` edge
-       longer
+       ready) until the ring node's registered ready sees the end of the
+       sweep (see Register ring)
      - Low and 0 from the first ``ring_clk`` edge
    * - ``ring_in_*``
      - Taken as usual
@@ -430,21 +412,27 @@ the release runs as follows.
      - The synchronizer releases the core on the second ``clk`` edge. Each
        lane then clears its 256 rows, and ``nack_ready`` and ``trim_ready``
        rise together. The bench measured 260 ``clk`` cycles from the rise of
-       ``rst_n`` to the rise of both readies, in each of the 16 core resets
-       of the twelve bench runs of ``signoff_pins``. The ring sees the end of
-       the sweep as STATUS bit 0, in revision 2 one ``ring_clk`` edge later
-       (see Register ring).
+       ``rst_n`` to the rise of both readies, in each of the 71 core resets
+       of the twelve bench runs, in runs ``signoff_rev3_bench`` and
+       ``signoff_950c_bench``.
+       The ring sees the end of the sweep as STATUS bit 0 one ``ring_clk``
+       edge after its synchronizer does (see Register ring).
    * - Ring (``ring_rst_n``)
      - The node takes its first byte at the third rising edge of
        ``ring_clk`` when the pin rises a setup time ahead of an edge. Allow
        one edge more (the fourth) for the synchronizer.
 
+The release at the clear pins of the two ready registers is timed as
+recovery and removal from the core reset synchronizer. On revision 3 these
+two registers hold the worst recovery slack (+876.5 ps at SS) and the worst
+removal slack (+73.4 ps at FF) of the block (run ``signoff_rev3``).
+
 The handshake between the domains leaves reset in a fixed order. The ring
 end leaves with the ring's synchronized reset, but not before the second
 ``ring_clk`` edge after the core's releases, and the core end follows two
 ``clk`` edges after the ring end. Ring commands therefore reach the core only
-once both clocks run. ``test_mode`` must be low
-in the functional mode, because it holds both synchronized resets inactive.
+once both clocks run. ``test_mode`` must be low in the functional mode,
+because it holds both synchronized resets inactive.
 
 Register ring
 -------------
@@ -476,61 +464,59 @@ and passes the frame on, and the node that receives it at 0 is the target.
 The frame, the registers (ID reads 0x51525458) and the counters are
 specified in the Quilotoa-RTX interface (Register ring).
 
-Read REV (0x02) to tell the revisions apart: revision 0 answers status 3,
-and revisions 1 and 2 answer status 0 with their number (1 or 2) in data
-byte 0. In both, STATUS bit 2 tells you that a reset of the core dropped a
-core access. Read STATUS after each core access, once bit 1 is clear: bit 2
-clear means the access completed, and bit 2 set means that it was dropped
-and must be repeated. The read clears bit 2. After a ring reset, repeat any
-access that was in flight, because a ring reset clears bit 2 without
-reporting it.
+Read REV (0x02) to tell the parts apart: revision 0 answers status 3, and
+revisions 1 to 3 answer status 0 with their number in data byte 0. Revision
+3 and the grade both read 3, so the ring does not tell the grade from
+revision 3 (see 950 MHz grade).
 
-Revision 2 registers the core's ready in the ring node
-(``core_ready_last``), and STATUS bit 0 and every status decision read that
-register. Ready therefore reaches them one ``ring_clk`` edge later than in
-revisions 0 and 1, both when a core reset starts and when its sweep ends,
-and the status byte and the ring node's own status always take the same
-value. A CMD_EXEC or SNAP write is launched at its last byte only if the
-core was ready at the edge before. A write that was answered 0 but whose
-core left ready before its last byte (a short core reset, for example) is
-withheld and reported in bit 2 as a drop, so a write answered 0 either
-completes or sets bit 2. A core reset with no access pending sets no bit.
-A snapshot whose acknowledge meets the clearing edge of a core reset holds
-the counts taken before the reset, whereas revisions 0 and 1 may copy counts
-read during the reset, and such a snapshot must then be taken again. The
-Quilotoa-RTX interface gives every case (Revisions, Resets).
+STATUS bit 2 tells you that a reset of the core dropped a core access. Read
+STATUS after each core access, once bit 1 is clear: bit 2 clear means the
+access completed, and bit 2 set means that it was dropped and must be
+repeated. The read clears bit 2. After a ring reset, repeat any access that
+was in flight, because a ring reset clears bit 2 without reporting it.
+
+The ring node registers the core's ready (``core_ready_last``), and STATUS
+bit 0 and every status decision read that register. Ready therefore reaches
+them one ``ring_clk`` edge after the synchronizer, both when a core reset
+starts and when its sweep ends, and the status byte and the ring node's own
+status always take the same value. A CMD_EXEC or SNAP write is launched at
+its last byte only if the core was ready at the edge before. A write that was
+answered 0 but whose core left ready before its last byte (a short core
+reset, for example) is withheld and reported in bit 2 as a drop, so a write
+answered 0 either completes or sets bit 2. A core reset with no access
+pending sets no bit. A snapshot whose acknowledge meets the clearing edge of
+a core reset holds the counts taken before the reset. The Quilotoa-RTX
+interface gives every case, and how revisions 0 to 2 differ (Revisions,
+Resets).
 
 Scan and test
 -------------
 
 All registers are scan flops except the eight flops of the four reset
-synchronizers, and the SRAMs are not on the chains. Chains 0 to 14 hold the
-``clk`` registers and chain 15 holds the ``ring_clk`` registers, and no chain
-mixes the two clocks. The chains are stitched by location after the first
-global placement. Each takes an equal share of its clock's flops as a band
-from west to east, so that chain 0 lies furthest west of the ``clk`` chains,
-climbs the west half of its band in rows 2.16 um apart and comes down the
-east half. Both ends of a chain therefore lie near the south edge, below its
-scan pair. After the clock tree is built, each chain is ordered again so that
-it takes the flops of one clock-tree leaf in a row, with its flops, head and
-tail unchanged. The lengths and inversions below were traced in revision 2's
-final netlist by ``check-scan-shift`` (``make eco2-checks``), which then
-shifted a pattern through each chain in simulation without a wrong bit. Some
-links pass through a pair of inverters that the layout added, so a chain
-inverts once for each flop and twice for each pair. Revision 1 leaves the
-chains as the base has them, and chains 0 to 14 of revision 2 are those of
-revision 1 in run ``release_1_3``, each with the polarity that it had in
-release 1.1.
+synchronizers and the ``nack_ready`` and ``trim_ready`` registers. Those ten
+are flops with an asynchronous reset (``DFFASRHQNx1_ASAP7_75t_L``), which have
+no scan form, and the SRAMs are not on the chains either. Chains 0 to 14 hold
+the 11,237 scan flops on ``clk`` and chain 15 holds the 426 on ``ring_clk``,
+and no chain mixes the two clocks.
 
-Revision 2 splices the three spare flops of revisions 1 and 2 into chain 15,
-each between two consecutive flops of its own ``ring_clk`` leaf, with its SE
-on the nearest ``scan_en`` net. Chain 15 therefore grows from 423 to 426
-flops, and its ``scan_out`` is now true against ``scan_in``, where revisions 0
-and 1 deliver it inverted. Your pattern tools must take revision 2's chain
-order from ``build/quilotoa_rtx_eco2/4_1_scan_chains.txt``, because patterns
-written for revision 0 or 1 don't fit chain 15. The three new links have at
-least +36.6 ps of hold slack at FF in ``shift`` (``make eco2-ring-report``,
-on the router's extraction).
+The chains are stitched by location after the first global placement. Each
+takes an equal share of its clock's flops as a band from west to east, so
+that chain 0 lies furthest west of the ``clk`` chains, climbs the west half
+of its band in rows 2.16 um apart and comes down the east half. The stitch
+then moves the chain's flop nearest its ``scan_out`` pin to the end of the
+chain. Both ends of every chain therefore lie near the south edge, within
+46.4 um of its scan pins on revision 3 and 34.7 um on the grade
+(``check-pin-plan``, limit 60 um). After the clock tree is built, each chain
+is ordered again so that it takes the flops of one clock-tree leaf in a row,
+with its flops, head and tail unchanged.
+
+The lengths and inversions below were traced in the final netlists by
+``check-scan-shift`` (``make rev3-checks``, ``make grade-checks``), which
+then shifted a pattern through each chain in simulation without a wrong bit.
+Some links pass through a pair of inverters that the layout added, so a
+chain inverts once for each flop and twice for each pair. The two parts have
+the same chain lengths and polarities, but their chains hold other flops in
+another order.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -538,85 +524,102 @@ on the router's extraction).
    * - Chain
      - Clock
      - Flops
-     - Inversions
+     - Inversions, revision 3
+     - Inversions, grade
      - ``scan_out`` against ``scan_in``
    * - 0
      - ``clk``
      - 749
      - 749
+     - 749
      - inverted
    * - 1
      - ``clk``
-     - 750
-     - 756
-     - true
+     - 749
+     - 753
+     - 753
+     - inverted
    * - 2
      - ``clk``
      - 749
+     - 751
      - 749
      - inverted
    * - 3
      - ``clk``
-     - 750
-     - 760
-     - true
+     - 749
+     - 751
+     - 755
+     - inverted
    * - 4
      - ``clk``
      - 749
-     - 749
+     - 755
+     - 753
      - inverted
    * - 5
      - ``clk``
-     - 750
-     - 758
-     - true
+     - 749
+     - 759
+     - 749
+     - inverted
    * - 6
      - ``clk``
+     - 749
      - 749
      - 753
      - inverted
    * - 7
      - ``clk``
      - 750
+     - 754
      - 752
      - true
    * - 8
      - ``clk``
      - 749
-     - 753
+     - 755
+     - 755
      - inverted
    * - 9
      - ``clk``
-     - 750
-     - 758
-     - true
+     - 749
+     - 755
+     - 751
+     - inverted
    * - 10
      - ``clk``
      - 749
-     - 753
+     - 751
+     - 755
      - inverted
    * - 11
      - ``clk``
-     - 750
-     - 758
-     - true
+     - 749
+     - 753
+     - 749
+     - inverted
    * - 12
      - ``clk``
      - 749
-     - 751
+     - 763
+     - 755
      - inverted
    * - 13
      - ``clk``
-     - 750
-     - 756
-     - true
+     - 749
+     - 753
+     - 749
+     - inverted
    * - 14
      - ``clk``
      - 750
-     - 750
+     - 756
+     - 756
      - true
    * - 15
      - ``ring_clk``
+     - 426
      - 426
      - 426
      - true
@@ -624,6 +627,12 @@ on the router's extraction).
 ASAP7's scan flop has only an inverted output, so each stage inverts. A
 chain delivers its input inverted when it holds an odd number of inversions,
 and your pattern tools must account for it.
+
+Your pattern tools must take revision 3's chain order from
+``build/quilotoa_rtx_rev3/4_1_scan_chains.txt`` and the grade's from
+``build/quilotoa_rtx_950/4_1_scan_chains.txt``, because each part's chains
+are stitched and ordered in its own layout. A part whose REV reads 2 is
+revision 2, whose chain order is rebuilt at commit 64246d7 (release 1.6).
 
 You hold ``test_mode`` high for the whole test, so that both synchronized
 resets stay inactive and the reset pins reach only the synchronizers' flops.
@@ -640,57 +649,69 @@ Each scan port is timed against the clock of its chain with 4.0 ns outside
 the block at 10 ns. ``scan_en`` gets the same 4.0 ns, counted from ``clk`` at
 its mean register arrival, with a minimum of 0, so your tester or top-level
 test logic must change it within 4.0 ns of a shift or capture edge and never
-ahead of it. It is timed in ``shift`` to all 11,983 of its loads, the scan
-enables of 11,669 flops and the test enables of 314 clock gates, and reaches
+ahead of it. It is timed in ``shift`` to all 11,962 of its loads, the scan
+enables of 11,663 flops and the test enables of 299 clock gates, and reaches
 the 431 loads on ``ring_clk`` as an ordinary path at 10 ns, because both
 clocks come from the same tester edge. ``test_mode`` is a constant in both
 modes. The layout built the ``scan_en`` tree for a capture edge at the core
-period, with 368 buffers and 367 inverters in 11 levels and at most 64 loads
-a net. Revision 2 connects its three spliced flops to nets of that tree and
-adds no buffer.
+period, with at most 64 loads a net. On revision 3 it holds 199 buffers and
+402 inverters in 12 levels, and on the grade 206 buffers and 376 inverters in
+10 levels.
 
-.. list-table:: ``scan_en`` in ``shift`` on revision 2's database
+.. list-table:: ``scan_en`` in ``shift``
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 36 16 16 16 16
 
    * - Figure
-     - SS
-     - FF
+     - Revision 3, SS
+     - Revision 3, FF
+     - Grade, SS
+     - Grade, FF
    * - Worst setup slack at an SE pin
-     - +5,458 ps
-     - +5,679 ps
+     - +5,462.0 ps
+     - +5,686.1 ps
+     - +5,480.5 ps
+     - +5,686.3 ps
    * - Worst hold slack at an SE pin
-     - +36.1 ps
-     - +21.4 ps
+     - +35.3 ps
+     - +27.9 ps
+     - +56.1 ps
+     - +34.5 ps
    * - Delay from the port to the SE pins, earliest to latest
-     - 93 to 380 ps
-     - 55 to 229 ps
+     - 52.5 to 362.9 ps
+     - 30.9 to 212.0 ps
+     - 110.3 to 354.5 ps
+     - 69.4 to 203.0 ps
    * - Latest arrival at an SE pin from the clock edge
-     - 4,633 ps
-     - 4,383 ps
+     - 4,609.9 ps
+     - 4,359.6 ps
+     - 4,594.8 ps
+     - 4,347.3 ps
 
-Every figure of the table comes from ``make scan-enable-report`` with
-``SCAN_ENABLE_STAGES`` set to revision 2's build folder, which reads the
-flow's own SPEF. The delays and the latest arrivals equal those of revision
-1, and the worst setup slack at FF now lies at a spliced flop
-(``spare_00_02_flop_0``). Sign-off's slack check, in which every timing item
-passed in both modes at SS, TT and FF (run ``signoff_eco2``), times the same
-pins. The worst capture path inside a clock has +8.76 ns of setup slack at
-SS (the same report), and the worst hold slack in ``shift`` is +9.4 ps at FF
-(sign-off), as on revision 1.
+Every figure of the table comes from ``make scan-enable-report``, which
+``make rev3-checks`` and ``make grade-checks`` run on each part's build
+folder and which reads the flow's own SPEF. Sign-off's slack check, in which
+every timing item passed in both modes at SS, TT and FF (runs
+``signoff_rev3`` and ``signoff_950c``), times the same pins. The worst
+capture path inside a clock has +8.85 ns of setup slack at SS on revision 3
+and +8.84 ns on the grade (the same report), and the worst hold slack in
+``shift`` is +6.7 ps at FF on revision 3 and +10.6 ps on the grade
+(sign-off).
 
 Views
 -----
 
-You receive the views of revision 2 in ``build/quilotoa_rtx_eco2/handoff/``,
-which ``make handoff`` fills from revision 2's final database, with a
-manifest of their SHA-256 sums. All come from the database that run
-``release_1_4`` judged. ``make handoff-rev1`` fills
-``build/quilotoa_rtx_eco1/handoff/`` with revision 1's views and ``make
-handoff-base`` fills ``build/quilotoa_rtx/handoff/`` with revision 0's, in
-the same way. The three packages have the same pins and abstract outline,
-and their timing models differ only on the ring paths that the changes
-touch.
+You receive the views of revision 3 in ``build/quilotoa_rtx_rev3/handoff/``,
+which ``make handoff`` fills from revision 3's final database, and those of
+the grade in ``build/quilotoa_rtx_950/handoff/``, which ``make handoff-950``
+fills in the same way. Each package holds a manifest of the SHA-256 sums of
+its files (``MANIFEST.sha256``) and the sums of the database that it comes
+from (``database.sha256``), and it is refused unless every view was built
+from the database that the whole sign-off run judged. For release 1.7 that
+is run ``release_1_7`` at commit 3dde572. The two packages have the same pins
+and abstract outline, and each has its own timing models. A part whose REV
+reads 2 needs revision 2's views, which are rebuilt at commit 64246d7
+(release 1.6).
 
 .. list-table::
    :header-rows: 1
@@ -698,11 +719,11 @@ touch.
 
    * - File
      - How it was made
-   * - ``views/quilotoa_rtx.lef``
+   * - ``lef/quilotoa_rtx.lef``
      - Abstract of the final database, with the pins and the M9 supply
        straps as pins and every layer from M1 to M9 obstructed over the
        outline
-   * - ``views/quilotoa_rtx_SS.lib``, ``_TT.lib``, ``_FF.lib``
+   * - ``lib/quilotoa_rtx_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - Timing model of the functional mode, one corner in each session
        (SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C), from that corner's
        Liberty, the final SPEF and the functional constraints without their
@@ -711,47 +732,54 @@ touch.
        every input arc. Loading several corners in one session gave the fast
        model the slow clock-to-output, so each corner is written in a
        separate session.
-   * - ``views/quilotoa_rtx_shift_SS.lib``, ``_TT.lib``, ``_FF.lib``
+   * - ``lib/quilotoa_rtx_shift_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - Timing model of the ``shift`` mode, written in the same way from the
        shift constraints without their ``set_driving_cell`` lines, for
        timing the scan chains and ``scan_en`` through the block
-   * - ``views/quilotoa_rtx.v``
+   * - ``netlist/quilotoa_rtx.v``
      - Final netlist, with the scan chains stitched and the clock trees
        built
-   * - ``views/quilotoa_rtx_SS.spef``, ``_TT.spef``, ``_FF.spef``
+   * - ``spef/quilotoa_rtx_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - Parasitics of the routed design. The kit has one set of extraction
-       rules, so the three files are the same (sha256 b2499296e045 in
-       revision 2's development build).
-   * - ``6_final.gds``
+       rules, so the three files of each part are the same.
+   * - ``gds/6_final.gds``
      - Layout merged from the final DEF and the standard cells' layouts.
        The SRAMs have no layout in the kit and stay empty cells, which you
        must replace with the memory layouts.
-   * - ``views/quilotoa_rtx_func.sdc``, ``views/quilotoa_rtx_shift.sdc``
+   * - ``sdc/quilotoa_rtx_func.sdc``, ``sdc/quilotoa_rtx_shift.sdc``
      - Constraints of the two modes, written with the tree built and the
        clocks propagated, so that the port delays refer to a register pin at
        the mean clock arrival. The shift constraints name the core and ring
        registers in full for the core-to-ring bound, so the shift file is
        about 1.9 MB.
+   * - ``signoff/report.json``, ``signoff/timing.txt``
+     - Sign-off's report of the whole run, and its slack items with the
+       worst setup and hold path of each mode and corner
+   * - ``ir/virus/``, ``ir/sustained/``
+     - The voltage files of both workloads from sign-off, and the report of
+       the sustained run
 
 You time the functional mode with the functional models and the shift mode
 with the shift models. Each model's port arcs (setup and hold at the inputs,
 clock to output at the outputs) agree with flat timing of the routed database
-at the same corner within 1.13 ps for each of the nine port groups of the
-functional models at SS, TT and FF, the resets and scan ports included
-(``check-timing-model`` on revision 2's database in ``make eco2-checks``,
-limit 5 ps). The largest difference is +1.13 ps, on ``window_data[45]`` at
-SS, as on revision 1. The shift models agree with flat timing in ``shift``
-within 0.66 ps for the scan ports and ``scan_en`` at SS, TT and FF, the
-largest difference being +0.66 ps on ``scan_out[14]`` at SS and at most
-0.15 ps on ``scan_en`` (the same check). The models are written without the
-analysis derates, so apply your own derates to them. A reset input's arc is
-a recovery check against the model's clock pin, because a Liberty arc can't
-ignore clock latency as the block's maximum delay on the reset pins does. On
-revision 2's database sign-off found +44.1 ps of setup slack in ``func`` at
-SS and +9.4 ps of hold slack at FF (run ``signoff_eco2``), as on revision 1.
+at the same corner, for each of the nine port groups of the functional models
+at SS, TT and FF, the resets and scan ports included (``check-timing-model``,
+limit 5 ps). On revision 3 they agree within 0.84 ps, the largest difference
+being +0.84 ps on ``window_data[2]`` at SS (``make rev3-checks``), and on the
+grade within 0.58 ps (``make grade-checks``). The shift models agree with
+flat timing in ``shift`` within 0.57 ps for the scan ports and 0.26 ps for
+``scan_en`` on revision 3, and within 0.51 ps and 0.11 ps on the grade (the
+same check). The models are written without the analysis derates, so apply
+your own derates to them. A reset input's arc is a recovery check against the
+model's clock pin, because a Liberty arc can't ignore clock latency as the
+block's maximum delay on the reset pins does. Sign-off found +45.5 ps of
+setup slack in ``func`` at SS and +6.7 ps of hold slack at FF on revision 3
+(run ``signoff_rev3``), and +30.7 ps and +10.6 ps on the grade (run
+``signoff_950c``).
 
 Both modes share the structure below and differ in their periods and case
-analysis.
+analysis. The periods and budgets are revision 3's, and the grade's are given
+under 950 MHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -830,18 +858,76 @@ pin at the mean clock arrival. The minimum is 0 for all ports.
 
 The inside of each budget is the period less the outside delay and the setup
 uncertainty, so a burst gets 1.176 - 0.470 - 0.035 = 0.67 ns inside the block.
-The ready inputs are the tightest paths at the ports, because each drives the
-load enable of its stream's output register. The Quilotoa-RTX specification
-gives the split of each interface (Timing).
+Each ready input drives the load enables of its stream's output and skid
+registers, and it can't be registered first without sending a record twice
+or halving the stream. The Quilotoa-RTX specification gives the split of
+each interface (Timing).
 
-Every interface keeps its budget on revision 2's database. The worst output
-path in ``func`` at SS has +268.3 ps of slack (``window_data[10]``), and the
-worst hold path to an output has +40.2 ps at FF (``window_data[29]``), from
-``make port-report`` on the flow's own SPEF with ``PORT_STAGES`` set to
-revision 2's build folder. The worst setup and hold slack of each interface on
-the release 1.1 database, from ``make port-report``, are given in the record
-Fixed pin plan against release 1.0 (Port paths). They were not measured again
-on this release.
+Every interface keeps its budget on both parts. The table gives the worst
+setup slack at SS and the worst hold slack at FF of each interface in
+``func``, from ``make rev3-ports`` and ``make grade-ports`` on the flow's own
+SPEF, each against its own part's budgets. The NACK inputs have the least
+setup slack on both parts.
+
+.. list-table:: Port paths in ``func``
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Ports
+     - Revision 3, setup (SS)
+     - Revision 3, hold (FF)
+     - Grade, setup (SS)
+     - Grade, hold (FF)
+   * - ``nack_valid``, ``nack_data`` in
+     - +110.9 ps
+     - +10.3 ps
+     - +79.1 ps
+     - +20.3 ps
+   * - ``nack_ready`` out
+     - +315.2 ps
+     - +59.4 ps
+     - +265.5 ps
+     - +50.4 ps
+   * - ``trim_valid``, ``trim_data`` in
+     - +172.7 ps
+     - +20.2 ps
+     - +109.1 ps
+     - +17.6 ps
+   * - ``trim_ready`` out
+     - +378.4 ps
+     - +56.7 ps
+     - +289.0 ps
+     - +60.8 ps
+   * - ``burst_ready`` in
+     - +341.9 ps
+     - +34.2 ps
+     - +232.7 ps
+     - +31.4 ps
+   * - ``burst_valid``, ``burst_data`` out
+     - +382.4 ps
+     - +59.6 ps
+     - +343.4 ps
+     - +48.2 ps
+   * - ``window_ready`` in
+     - +308.8 ps
+     - +34.5 ps
+     - +246.9 ps
+     - +35.2 ps
+   * - ``window_valid``, ``window_data`` out
+     - +320.6 ps
+     - +57.7 ps
+     - +299.3 ps
+     - +44.9 ps
+   * - ``ring_in_*`` in
+     - +5,167.9 ps
+     - +16.1 ps
+     - +5,400.3 ps
+     - +17.2 ps
+   * - ``ring_out_*`` out
+     - +5,768.6 ps
+     - +55.7 ps
+     - +5,774.8 ps
+     - +48.3 ps
 
 The constraints hold these exceptions, each in both modes:
 
@@ -877,169 +963,162 @@ cycle of its window and the ring shifting. The sustained workload carries
 1,000 loss events and 562 bursts every 1,000 cycles. Each is measured over
 the window that the bench prints, from the point where the lists and queues
 have filled to the end of the offered traffic (4,116 ns for the virus and
-9,408 ns for the sustained workload). The whole sign-off run measures the
-virus, and ``make ir-signoff-sustained`` runs the same two checks on the
-sustained workload with the same SRAM power and feed points.
+9,408 ns for the sustained workload at 1.176 ns). The whole sign-off run
+measures the virus, and ``make rev3-ir-signoff-sustained`` (``make
+grade-ir-signoff-sustained`` for the grade) runs the same two checks on the
+sustained workload with the same SRAM power and feed points. ``make signoff``
+runs both, and the hand-off package carries their voltage files.
 
-The figures below come from revision 2's database: the virus from the whole
-sign-off run ``signoff_eco2``, and the sustained workload from the sustained
-run (``make eco2-ir-signoff-sustained``) of run ``release_1_4`` on the same
-database. The virus figures equal those of revision 1 in run
-``release_1_3`` (58.30 mW in total against 58.31 mW), and revision 0
-differs from revision 1 by less than 0.01 mW and 0.01 mV.
+The virus figures below come from the whole sign-off runs ``signoff_rev3``
+and ``signoff_950c``, and equal those of run ``release_1_7``. The sustained
+figures come from the sustained runs of ``release_1_7``, whose drop maps are
+``doc/ir_virus.png`` and ``doc/ir_sustained.png`` for revision 3.
 
-.. list-table::
+.. list-table:: Virus workload
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Virus
-     - Sustained
+     - Revision 3
+     - 950 MHz grade
    * - Power, SRAMs included
-     - 58.3 mW
-     - 51.4 mW
+     - 59.4 mW (sustained 52.0 mW)
+     - 66.7 mW (sustained 58.5 mW)
    * - SRAMs (estimate: stated access power and Liberty power)
-     - 38.7 mW
-     - 38.6 mW
+     - 38.8 mW
+     - 43.1 mW
    * - Standard cells
-     - 19.6 mW (clock 3.9, registers 7.7, logic 8.0)
-     - 12.7 mW
+     - 20.6 mW (clock 4.1, registers 8.1, logic 8.4)
+     - 23.6 mW (clock 4.8, registers 9.1, logic 9.6)
    * - Static drop, VDD
-     - 1.12% (7.82 mV)
-     - 1.04% (7.31 mV)
+     - 1.16% (8.11 mV)
+     - 1.24% (8.69 mV)
    * - Static drop, VSS
-     - 1.02% (7.16 mV)
-     - 0.93% (6.51 mV)
+     - 1.06% (7.43 mV)
+     - 1.10% (7.72 mV)
+   * - Static drop of the sustained workload, VDD and VSS
+     - 0.95% and 0.98%
+     - 1.16% and 1.04%
 
 The project check ``check-power-ratio`` gives the standard-cell power of
-both workloads from RTL activity: 24.50 mW for the virus and 16.07 mW for the
-sustained workload, a ratio of 1.524 (at least 1.25), on revision 2's
-database in ``make eco2-checks``. On revision 1 in run ``release_1_3`` it
-gave 24.79 mW, 16.36 mW and 1.515. It counts activity differently from the
-sign-off power check, so its figures differ from the table's.
+both workloads from RTL activity: 24.44 mW for the virus and 15.14 mW for the
+sustained workload on revision 3, a ratio of 1.614 (at least 1.25, ``make
+rev3-checks``), and 27.34 mW, 17.08 mW and 1.601 on the grade (``make
+grade-checks``). It counts activity differently from the sign-off power
+check, so its figures differ from the table's.
 
 The limit is a static drop of 3% per rail at 1.2 times the virus power, which
-is 2.5% at the virus power. At 1.2 times revision 2's virus power the block's
-own drop, from the bump pads to the cells, is 9.38 mV (1.34%) on VDD and 8.59
-mV (1.23%) on VSS, 45% and 41% of the limit. That leaves 11.62 mV on VDD and
-12.41 mV on VSS for the package and the grid above the bumps. Budget your own
-drop against these figures, because the drops of the levels add.
+is 2.5% at the virus power. At 1.2 times revision 3's virus power the block's
+own drop, from the bump pads to the cells, is 9.74 mV (1.39%) on VDD and
+8.91 mV (1.27%) on VSS, 46% and 42% of the limit. That leaves 11.26 mV on VDD
+and 12.09 mV on VSS for the package and the grid above the bumps. On the
+grade the block's own drop at 1.2 times its virus power is 10.42 mV (1.49%)
+on VDD and 9.26 mV (1.32%) on VSS, which leaves 10.58 mV and 11.74 mV. Budget
+your own drop against the figures of the part that you place, because the
+drops of the levels add.
 
-The virus's worst VDD drop lies at the clock buffer of lane 1's list SRAM
-(85.0, 166.1 um), under the north edge, where the strip above the top bump
-row (y = 125 um) is fed from below only, and its worst VSS drop at a cell
-near the block's centre (84.6, 73.4 um), as on revision 1. The sustained
-workload's worst drops on revision 2 lie at the same clock buffer of lane
-1's list SRAM (85.0, 166.1 um on VDD and 85.0, 165.8 um on VSS), and per
-milliwatt the two workloads differ by about 6%. Note that sign-off counts every SRAM at
-its full access power, although the sustained workload enables them on 75%
-of the cycles (87.5% in lane 3), so the sustained SRAM power is counted high
-by up to about 4.2 mW.
+On revision 3 the virus's worst VDD drop lies at a ``clk`` leaf buffer beside
+the pin edge of lane 1's list SRAM (85.0, 132.6 um), and its worst VSS drop
+at a register in the ingest region west of lane 0's column (21.9, 137.2 um).
+Both lie in the strip above the top bump row (y = 125 um), which is fed from
+below only. On the grade both worst drops lie at the clock buffer of lane 1's
+list SRAM (85.0, 166.1 um on VDD and 85.0, 165.8 um on VSS), under the north
+edge. Note that sign-off counts every SRAM at its full access power, although
+the sustained workload enables them on 75% of the cycles (87.5% in lane 3),
+so the sustained SRAM power is counted high by up to about 4.2 mW on
+revision 3 and 4.7 mW on the grade.
 
-.. figure:: ir_virus.png
-   :width: 400
-   :alt: Static drop of the virus workload
+Targets and results
+-------------------
 
-   Static drop of the virus workload (run ``release_1_4``, revision 2).
-
-.. figure:: ir_sustained.png
-   :width: 400
-   :alt: Static drop of the sustained workload
-
-   Static drop of the sustained workload (run ``release_1_4``, revision 2).
-
-Release 1.4 targets and results
--------------------------------
-
-The table gives every target of the block with the figures of revisions 0
-and 2. Every figure comes from run ``release_1_4`` at commit 80813bb, from
-the sign-off reports of revisions 0 and 2, their sustained runs or the
-project check that its row names, run on the same routed databases. The hold
-buffers, the ``scan_en`` figures and the spare distances come from the
-reports that their rows name, run on the same databases in the development
-build. Figures that rest on the SRAMs' typical-only models (timing of paths
-through them, their power) are estimates.
+The table gives every target of the block with the figures of revision 3 and
+the grade. Sign-off's figures come from runs ``signoff_rev3`` and
+``signoff_950c``, and the project's from the target or check that the row
+names, run on the same routed databases. The bench, coverage, mutant and
+gate simulation figures come from runs ``signoff_rev3_bench`` and
+``signoff_950c_bench``. Figures
+that rest on the SRAMs' typical-only models (timing of paths through them,
+their power) are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 16 20 20 18
+   :widths: 24 16 21 21 18
 
    * - Target
      - Limit
-     - Revision 0
-     - Revision 2
+     - Revision 3
+     - 950 MHz grade
      - Source
-   * - Core clock ``clk`` at 850 MHz, setup at SS (``func``)
-     - slack at least 0 (bar for release 1.3: +30 ps)
-     - +44.1 ps
-     - +44.1 ps
+   * - Core clock setup at SS (``func``), at 850 and 950 MHz
+     - slack at least 0
+     - +45.5 ps
+     - +30.7 ps
      - sign-off, slack
    * - Scan shift at 100 MHz, setup at SS (``shift``)
      - slack at least 0
-     - +968 ps
-     - +968 ps
+     - +944.8 ps
+     - +802.5 ps
      - sign-off, slack
    * - Hold, both modes, all corners
      - slack at least 0
-     - +9.5 ps (FF)
-     - +9.4 ps (FF)
+     - +6.7 ps (FF)
+     - +10.6 ps (FF)
+     - sign-off, slack
+   * - Recovery and removal, all corners
+     - slack at least 0
+     - recovery +876.5 ps (SS), removal +73.4 ps (FF)
+     - recovery +625.1 ps (SS), removal +149.8 ps (FF)
      - sign-off, slack
    * - ``scan_en`` to every scan flop and clock gate (``shift``)
      - slack at least 0
-     - setup +5,458 ps (SS), hold +22.0 ps (FF)
-     - setup +5,458 ps (SS), hold +21.4 ps (FF)
+     - setup +5,462.0 ps (SS), hold +27.9 ps (FF)
+     - setup +5,480.5 ps (SS), hold +34.5 ps (FF)
      - ``make scan-enable-report``
    * - Hold buffers
-     - at most 1,760 (release 1.2 plus 10%)
-     - 1,606
-     - 1,606 (the changes add no cell)
-     - ``make hold-report``
+     - at most 1,760
+     - 1,558
+     - 1,574
+     - ``make rev3-ports``, ``make grade-ports``
    * - Instances
      - about 50,000 (ceiling 100,000)
-     - 62,408 after synthesis, 70,519 placed
-     - the same 70,519 placed
+     - 63,169 after synthesis, 70,588 placed
+     - 64,142 after synthesis, 72,602 placed
      - sign-off, size and placement
    * - Spare cells
      - about 1% of the standard cells, a whole cluster within 20 um of
        every cell
-     - 1,008 cells, 98.8 um2 (0.96%), within 18.0 um
-     - 69 gates and 3 flops used by revisions 1 and 2, 936 left
-     - floorplan and scan check, ``runs/eco1.rst``
-   * - Metal change against the database below it
-     - no cell added, removed, moved or resized, no layer above M5
-     - the base, not a metal change
-     - no cell changed, 43 nets rerouted on M1 to M5, V5 to M9 unchanged
-       (revision 1: 97 nets)
-     - sign-off, frozen
+     - 1,008 cells, 98.8 um2 (0.97%), none used
+     - 1,008 cells, 98.8 um2 (0.95%), none used
+     - placement log
    * - Equal to its RTL
      - proved
-     - the base RTL
-     - revision 2's patched RTL
+     - revision 3's patched RTL
+     - revision 3's patched RTL
      - sign-off, rtl and equiv
    * - Clock insertion delay, ``clk``, every corner
      - at most 350 ps
-     - 252 (SS), 190 (TT), 156 ps (FF)
-     - 252 (SS), 190 (TT), 156 ps (FF)
+     - 250.5 (SS), 188.0 (TT), 153.3 ps (FF)
+     - 242.2 (SS), 180.9 (TT), 148.7 ps (FF)
      - ``check-clock``
    * - Clock skew over register and SRAM clock pins, ``clk``
      - at most 80 ps
-     - 24.2 (SS), 21.1 (TT), 19.6 ps (FF)
-     - 24.2 (SS), 21.1 (TT), 19.6 ps (FF)
+     - 32.1 (SS), 25.3 (TT), 23.6 ps (FF)
+     - 27.0 (SS), 21.7 (TT), 20.5 ps (FF)
      - ``check-clock``
    * - Port registers from the mean clock arrival
-     - at most 59 ps
-     - 13.0 (SS), 10.1 (TT), 8.5 ps (FF)
-     - 13.1 (SS), 10.1 (TT), 8.5 ps (FF)
+     - at most 5% of the period (59 ps, grade 52.6 ps)
+     - 15.6 (SS), 10.6 (TT), 7.7 ps (FF)
+     - 12.8 (SS), 10.2 (TT), 8.9 ps (FF)
      - ``check-clock``
    * - Static IR drop at the virus power, per rail
      - at most 2.5% (3% at 1.2 times)
-     - VDD 1.12% (7.8 mV), VSS 1.02% (7.2 mV)
-     - VDD 1.12% (7.8 mV), VSS 1.02% (7.2 mV)
+     - VDD 1.16% (8.1 mV), VSS 1.06% (7.4 mV)
+     - VDD 1.24% (8.7 mV), VSS 1.10% (7.7 mV)
      - sign-off, ir
    * - Power of the virus run, SRAMs included
      - reported
-     - 58.3 mW (SRAMs 38.7 mW, an estimate)
-     - 58.3 mW (SRAMs 38.7 mW, an estimate)
+     - 59.4 mW (SRAMs 38.8 mW, an estimate)
+     - 66.7 mW (SRAMs 43.1 mW, an estimate)
      - sign-off, power
    * - SRAM accesses in the virus window
      - every SRAM each cycle
@@ -1048,34 +1127,29 @@ through them, their power) are estimates.
      - sign-off, bench
    * - Virus standard-cell power against the sustained run's
      - at least 1.25 times
-     - 1.515 (24.78 against 16.36 mW)
-     - 1.524 (24.50 against 16.07 mW)
+     - 1.614 (24.44 against 15.14 mW)
+     - 1.601 (27.34 against 17.08 mW)
      - ``check-power-ratio``
-   * - Sustained workload: power and static IR drop
-     - reported beside the virus
-     - 51.4 mW (standard cells 12.7, SRAMs 38.6, estimates), IR drop VDD 1.04% (7.3 mV), VSS 0.93% (6.5 mV)
-     - 51.4 mW (standard cells 12.7, SRAMs 38.6, estimates), IR drop VDD 1.04% (7.3 mV), VSS 0.93% (6.5 mV)
-     - sign-off, power and ir with ``-D workload=sustained``
    * - Hand-off timing models against flat timing
      - within 5 ps
-     - within 1.12 ps, both modes, SS, TT and FF
-     - within 1.13 ps, both modes, SS, TT and FF
+     - within 0.84 ps, both modes, SS, TT and FF
+     - within 0.58 ps, both modes, SS, TT and FF
      - ``check-timing-model``
    * - SLVT share of instances
      - at most 35%
-     - 9.15%
-     - 9.15%
+     - 8.16% (5,759 of 70,596)
+     - 12.21% (8,869 of 72,610)
      - ``check-vt-share``
    * - Starting utilization
-     - 52%
-     - 52.11%
-     - 52.11%
+     - 52% (+/- 0.5%)
+     - 52.50%, fails (see Outline)
+     - 52.79%, fails (see Outline)
      - ``check-utilization``
    * - Die area at RTL freeze
      - at most 34,911 um2
      - 34,911 um2 (208.548 x 167.400 um)
      - the same
-     - sign-off, goals
+     - sign-off, size
    * - Sustained workload
      - at least 1,000 events and 500 bursts per 1,000 cycles
      - 1,000 and 562
@@ -1083,8 +1157,8 @@ through them, their power) are estimates.
      - sign-off, bench
    * - First burst to an idle connection
      - at most 16 cycles
-     - 12 cycles
-     - 12 cycles
+     - 12 cycles (go-back slot 14)
+     - 12 cycles (go-back slot 14)
      - sign-off, bench
    * - Line and branch coverage
      - at least 90%
@@ -1092,10 +1166,21 @@ through them, their power) are estimates.
      - 100%, 99.7%
      - sign-off, coverage
    * - Mutants caught, all and control
-     - the sign-off bars
-     - 100%, 100%
-     - 100%, 100%
+     - at least 85% and 70%
+     - 100% (30 of 30), 100% (20 of 20)
+     - 100% (30 of 30), 100% (20 of 20)
      - sign-off, mutants
+   * - Gate simulation, synthesized and final netlists
+     - every bench run passes
+     - 12 of 12 from four start states
+     - 12 of 12 from four start states
+     - sign-off, gatesim
+   * - Faults of revision 2 (design review, rows 53 to 55)
+     - every case fails on revision 2's RTL and passes
+     - 13, 1 and 6 cases of ``goback_resume``, ``resend_slots`` and
+       ``reset_edge``
+     - the same RTL
+     - ``make rev3-cases``
    * - DRC and router violations
      - 0
      - 0, 0
@@ -1103,7 +1188,7 @@ through them, their power) are estimates.
      - sign-off, drc and routing
    * - Scan shift through all 16 chains
      - every chain shifts
-     - 16 of 16 (423 to 750 flops)
+     - 16 of 16 (426 to 750 flops)
      - 16 of 16 (426 to 750 flops)
      - ``check-scan-shift``
    * - Control outputs known after reset
@@ -1118,25 +1203,30 @@ through them, their power) are estimates.
      - ``check-pin-plan``
    * - Scan chain ends from their scan pins
      - at most 60 um
-     - 43.6 um
-     - 43.6 um
+     - 46.4 um
+     - 34.7 um
      - ``check-pin-plan --chains``
+
+The sustained workload's power and drop (52.0 mW, 0.95% and 0.98% on
+revision 3, 58.5 mW, 1.16% and 1.04% on the grade, run ``release_1_7``) are
+reported by ``make rev3-ir-signoff-sustained`` and ``make
+grade-ir-signoff-sustained`` (see Power and IR drop), and carried in the
+hand-off package.
 
 950 MHz grade
 -------------
 
-The 950 MHz grade is revision 2's RTL at a core period of 1.052 ns,
-synthesized and laid out afresh on the outline, pin plan, bumps and power grid
-of the 850 MHz revisions. The sections Outline, Pins, and Power grid and bumps
-therefore hold for it as they stand. Its power grid stage writes the same bump
-feed points, and sign-off compares them with the committed ones. Its resets,
-register ring and scan protocol behave as revision 2's, but its cells, clock
-trees, scan chains and port timing are its own, so the measured figures of the
-other sections do not apply to it. Its sign-off figures are listed beside
-revision 2's in Quilotoa-RTX, Targets. REV reads 2 on the grade, as on
-revision 2, so the register ring does not tell the two apart.
+The 950 MHz grade is revision 3's RTL at a core period of 1.052 ns,
+synthesized and laid out afresh on the outline, pin plan, bumps and power
+grid of revision 3 (configuration ``signoff/quilotoa_rtx_950.toml``). The
+sections Outline, Pins, and Power grid and bumps therefore hold for it as
+they stand. Its resets, register ring and scan protocol behave as revision
+3's, but its cells, clock trees, scan chains and port timing are its own, and
+the other sections give its measured figures beside revision 3's. REV reads
+3 on the grade, as on revision 3, so the NIC must know from its own build
+which part it carries.
 
-The grade's constraints differ from revision 2's in the core period, in
+The grade's constraints differ from revision 3's in the core period, in
 the four core interfaces' budgets, which keep their share of the period, and
 in the maximum delay of the clock crossings and the reset pins, which stays
 one core period (1.052 ns). The ring, the scan ports in ``shift`` and
@@ -1148,7 +1238,7 @@ one core period (1.052 ns). The ring, the scan ports in ``shift`` and
    :widths: 50 25 25
 
    * - Item
-     - Revision 2
+     - Revision 3
      - 950 MHz grade
    * - ``clk`` period in ``func``
      - 1.176 ns
@@ -1178,14 +1268,15 @@ one core period (1.052 ns). The ring, the scan ports in ``shift`` and
      - 3.0 and 1.8 mW
      - 3.35 and 2.01 mW
 
-The grade's clock tree is built as for the 850 MHz part, with no skew on
-purpose, but its cells are its own, so its arrivals are too. You must clock
-the partners of the four core interfaces at the grade's mean arrival at its
-port registers, which is about 16 ps earlier at SS than revision 2's, and
-balance the top level's tree with the grade's own views. The figures below
-come from the project's checks on the grade's database in the development
-build (run ``grade_second``), and are measured from the clock pin without
-the analysis derates.
+The grade's clock trees are built as for the 850 MHz part, with no skew on
+purpose, but their cells are their own, so their arrivals are too. You must
+clock the partners of the four core interfaces at the grade's mean arrival at
+its port registers, which is about 5.5 ps earlier at SS than revision 3's,
+and clock the ring's partner at the grade's ring arrival, which is about
+21 ps later at SS. Balance the top level's trees with the grade's own views.
+The figures below come from ``make grade-checks`` and ``make grade-ports``
+on the grade's database, and are measured from the clock pin without the
+analysis derates.
 
 .. list-table:: What the top level sees on the grade
    :header-rows: 1
@@ -1196,38 +1287,42 @@ the analysis derates.
      - TT
      - FF
    * - ``clk`` insertion delay, latest sink
-     - 237.5 ps
-     - 177.4 ps
-     - 144.6 ps
+     - 242.2 ps
+     - 180.9 ps
+     - 148.7 ps
    * - ``clk`` skew
-     - 24.6 ps
-     - 18.5 ps
-     - 16.6 ps
-   * - Mean arrival, all sinks (revision 2)
-     - 225.5 ps (241.1)
-     - 167.8 ps (180.4)
-     - 135.9 ps (146.5)
-   * - Mean arrival, 414 port registers (``make grade-ports``)
-     - 223.8 ps
-     - 166.4 ps
-     - 135.0 ps
+     - 27.0 ps
+     - 21.7 ps
+     - 20.5 ps
+   * - ``clk`` mean arrival, all sinks (revision 3)
+     - 229.7 ps (234.7)
+     - 170.6 ps (174.8)
+     - 137.8 ps (141.5)
+   * - ``clk`` mean arrival, 414 port registers (revision 3)
+     - 225.7 ps (231.2)
+     - 167.4 ps (172.7)
+     - 134.8 ps (140.2)
    * - Farthest port register from the mean of all sinks
-     - 8.5 ps
-     - 6.2 ps
-     - 5.0 ps
+     - 12.8 ps
+     - 10.2 ps
+     - 8.9 ps
+   * - ``ring_clk`` mean arrival, 103 port registers (revision 3)
+     - 153.4 ps (132.0)
+     - 113.6 ps (97.5)
+     - 91.2 ps (77.8)
+   * - ``ring_clk`` insertion delay and skew
+     - 156.9 and 5.2 ps
+     - 117.0 and 5.8 ps
+     - 94.9 and 6.6 ps
 
-Port paths of the grade at SS in ``func`` (``make grade-ports``), as slack
-against the grade's budgets: NACK inputs +105.5 ps, trim inputs +143.9 ps,
-``burst_ready`` +278.6 ps, ``window_ready`` +258.3 ps, and the outputs
-+240.2 ps or more. Hold at every port is +13.4 ps or more at FF (trim
-inputs). The grade's hold buffers number 1,500 (revision 2: 1,606).
+The port paths of the grade are given with revision 3's under Views. The
+grade's hold buffers number 1,574 (revision 3: 1,558).
 
 The SRAM access power is scaled by 950/850 in both workloads. ``make
 handoff-950`` fills ``build/quilotoa_rtx_950/handoff/`` with the grade's
-views, in the same files and with the same manifest as revision 2's package.
+views, in the same files and with the same manifest as revision 3's package.
 Your pattern tools must take the grade's chain order from
-``build/quilotoa_rtx_950/4_1_scan_chains.txt``, because its chains were
-stitched and ordered in its own layout.
+``build/quilotoa_rtx_950/4_1_scan_chains.txt`` (see Scan and test).
 
 Estimates and gaps
 ------------------
@@ -1239,10 +1334,11 @@ The following figures rest on estimates:
   218 ps plus 10%), their clock pin arrivals and their power are estimates,
   which the derates above only partly cover.
 - The SRAM power counts a stated access power of 3.0 mW for each list SRAM
-  and 1.8 mW for each state SRAM at full access rate, 19.2 mW for the eight.
-  The power that the SRAMs' Liberty gives comes on top of it, which is why
-  the virus figure reaches 38.7 mW in run ``signoff_eco2``, so the SRAM power
-  and the drop near the SRAMs are likely counted high.
+  and 1.8 mW for each state SRAM at full access rate, 19.2 mW for the eight
+  (21.4 mW on the grade). The power that the SRAMs' Liberty gives comes on
+  top of it, which is why the SRAMs reach 38.8 mW at the virus in run
+  ``signoff_rev3`` (43.1 mW in run ``signoff_950c``), so the SRAM power and
+  the drop near the SRAMs are likely counted high.
 - Activity comes from simulation without cell delays, so glitch power is left
   out.
 
@@ -1260,199 +1356,164 @@ The following were not checked:
 - The SPEF that you receive is the layout flow's extraction. The sign-off
   extracted the routed database again with different settings, and its slack
   and clock figures rest on that second extraction.
-- The status race that revision 2 closes (Quilotoa-RTX design review, row
-  29) can't be shown in zero-delay simulation, and the sign-off bench may
-  not reach inside the design. A race model outside sign-off (``make
-  eco2-race-case``) forces the synchronized reset and deposits the status
-  register. It covers one timing of the race, in which the status register
-  sees the core reset one edge before the status byte. Revision 1 fails it
-  and revision 2 passes.
+- The status race that revision 2 closed, and revision 3 keeps closed
+  (Quilotoa-RTX design review, row 29), can't be shown in zero-delay
+  simulation, and the sign-off bench may not reach inside the design. A race
+  model outside sign-off (``make eco2-race-case``, in CI) forces the
+  synchronized reset and deposits the status register. It covers one timing
+  of the race, in which the status register sees the core reset one edge
+  before the status byte, on revision 2's ring node, which revision 3 keeps
+  but for its REV value. Revision 1 fails it and revision 2 passes.
+- The reset edge cases of revision 3's bench run in zero-delay simulation. A
+  reset that falls within the recovery or removal time of ``clk`` is not
+  simulated, and only sign-off's recovery and removal checks cover it.
 
 Building and checking
 ---------------------
 
-The commands below build and check every design of the release. The
-sign-off command and the tools that they need are listed in Quilotoa-RTX,
-Building and testing.
+The commands below build and check both parts of the release. The sign-off
+command and the tools that they need are listed in Quilotoa-RTX, Building
+and testing.
 
 .. list-table::
    :header-rows: 1
 
    * - Command
      - What it does
-   * - ``signoff run signoff/quilotoa_rtx.toml --only lock,design,bench``
-     - The test command: the lock, the design description and the twelve
-       bench runs on the RTL (``signoff/quilotoa_rtx_eco1.toml`` and
-       ``signoff/quilotoa_rtx_eco2.toml`` for revisions 1 and 2, after
-       ``make eco-source`` and ``make eco2-source``)
-   * - ``make bench``
-     - The same with coverage and mutants, then ``make bench-random-start``
-   * - ``make bench-random-start``
-     - Four bench runs from eight random register start values of the RTL
+   * - ``make rev3-source``
+     - Revision 3's sources in ``build/quilotoa_rtx_rev3/src``: the base RTL
+       and testbench with the patches of revisions 1, 2 and 3 applied in turn
+       (``eco/``, ``eco/rev2/``, ``rev3/``)
+   * - ``make rev3-bench``
+     - The lock, the design description and the twelve bench runs of
+       revision 3's testbench on its RTL (``signoff run
+       signoff/quilotoa_rtx_rev3.toml --only lock,design,bench``)
+   * - ``make rev3-bench-full``
+     - The same with coverage and mutants, then the random-start runs
+   * - ``make rev3-cases``
+     - Revision 3's fault tests on revision 2's RTL, where every case must
+       fail, and on revision 3's, where they must pass
    * - ``make sweep``
-     - Revision 2's random run over 480 draws of seed, core period and ring
-       clock phase, outside CI (``make sweep-ci``: 8 draws, in CI)
-   * - ``make order-cases``
-     - Revision 2's order cases at four ring phases, and with each bench
-       correction taken out, where they must fail
-   * - ``make bench-script-cases``
-     - The slot trace and the sweep on bad inputs, which they must fail
-   * - ``make detail_place``
-     - Synthesis, floorplan, power grid, scan swap, global placement, scan
-       stitch, resize and detailed placement
-   * - ``make equivalence``
-     - Equivalence of the placed netlist with the RTL
-   * - ``make early``
-     - ``signoff run --early`` on the placed DEF
-   * - ``make floorplan-check``
-     - Floorplan and scan targets, after a bad case that must fail
-   * - ``make gds views``
-     - Clock tree with the scan chains ordered by leaf, routing, ECO, fill,
-       final database, GDS and the hand-off views (LEF, Liberty per corner
-       and mode, netlist, SPEF, SDC)
-   * - ``make eco``
-     - Revision 1 on the base's final database: the patched copy
-       (``make eco-source``), its synthesis (``make eco-synth``), the cones
-       on the spare masters, the mapping onto spares, the edits, the routing
-       of the changed nets and the final database; ``make eco-gds
-       eco-views`` add its GDS and hand-off views
-   * - ``make eco-bench``
-     - The lock, the design description and the twelve runs of revision 1's
-       patched testbench on its patched RTL
-   * - ``make eco-ring-report``
-     - The worst setup (SS) and hold (FF) path into each register that the
-       change touches, on the base and on revision 1
-   * - ``make eco2``
-     - Revision 2 on revision 1's final database (``make eco2-gds
-       eco2-views`` add its GDS and hand-off views)
-   * - ``make eco2-signoff``
-     - The whole sign-off run of revision 2
-   * - ``make eco2-checks``
-     - The project's checks on revision 2's database, the scan enable report
-       among them
-   * - ``make eco2-bench``
-     - The lock, the design description and the runs of revision 2's
-       patched testbench on its patched RTL
-   * - ``make eco2-ring-report``
-     - The worst setup (SS) and hold (FF) path into each register that the
-       changes touch and into the snapshot gate, on revisions 1 and 2
+     - Revision 3's random run over 480 draws of seed, core period and ring
+       clock phase (80 seeds at 1.176 and 1.052 ns, 40 at eight other
+       periods), outside CI (``make sweep-ci``: a few drawn ring phases at
+       both signed-off periods, in CI)
+   * - ``make order-cases``, ``make bench-script-cases``
+     - The order cases of revision 2's bench at four ring phases, with each
+       bench correction taken out, where they must fail, and the slot trace
+       and the sweep on bad inputs, which they must fail
    * - ``make eco2-race-case``
      - Revision 2's bench with the status race model, which must fail on
        revision 1's RTL and pass on revision 2's
-   * - ``make eco2-picture``
-     - The picture of revision 2's change, its rerouted nets over the placed
-       cells
-   * - ``make grade``
-     - The 950 MHz grade from revision 2's patched sources (``make
-       grade-source``) through synthesis, placement, clock tree and routing
-       to its final database, in ``build/quilotoa_rtx_950`` (``make
-       grade-gds grade-views`` add its GDS and hand-off views)
-   * - ``make grade-place``
-     - The grade through detailed placement, as CI runs it
-   * - ``make grade-early``, ``make grade-floorplan-check``, ``make
-       grade-equivalence``
-     - The early sign-off, the floorplan checks and the equivalence of the
-       placed netlist, on the grade
+   * - ``make rev3-place``
+     - Revision 3's synthesis, floorplan, power grid, scan swap, global
+       placement, scan stitch, resize and detailed placement
+   * - ``make rev3-equivalence``, ``make rev3-early``, ``make
+       rev3-floorplan-check``
+     - Equivalence of the placed netlist with the RTL, ``signoff run
+       --early`` on the placed DEF, and the floorplan, pin plan and scan
+       checks after bad cases that must fail
+   * - ``make rev3 rev3-gds rev3-views``
+     - Clock tree with the scan chains ordered by leaf, routing, ECO, fill,
+       final database, GDS and the hand-off views (LEF, Liberty per corner
+       and mode, netlist, SPEF, SDC) of revision 3
+   * - ``make rev3-signoff``
+     - The whole sign-off run of revision 3, sign-off's power and ir on the
+       sustained workload (``make rev3-ir-signoff-sustained``), then ``make
+       rev3-checks``
+   * - ``make rev3-checks``
+     - The project's checks on revision 3's database, the ``scan_en`` report
+       and ``make rev3-cases`` among them, with ``check-utilization`` last,
+       which fails (see Outline)
+   * - ``make rev3-ports``, ``make rev3-paths``
+     - The clock arrival at the port registers and the port paths, and the
+       worst path of each class, of revision 3
+   * - ``make grade-source``
+     - The grade's sources: revision 3's, with the grade's clock period and
+       constraints (``grade/``)
    * - ``make grade-bench``
-     - The lock, the design description and the bench runs of revision 2 at
+     - The lock, the design description and the bench runs of revision 3 at
        the grade's clock period
+   * - ``make grade-place``, ``make grade-equivalence``, ``make
+       grade-early``, ``make grade-floorplan-check``
+     - The grade through detailed placement, the equivalence of its placed
+       netlist, its early sign-off and its floorplan checks
+   * - ``make grade grade-gds grade-views``
+     - The grade through routing to its final database, GDS and hand-off
+       views, in ``build/quilotoa_rtx_950``
    * - ``make grade-signoff``
-     - The whole sign-off run of the grade, its sustained workload and its
-       checks
+     - The whole sign-off run of the grade, its sustained workload and
+       ``make grade-checks``
    * - ``make grade-checks``
      - The project's checks on the grade's database, with the port registers
-       held to 52.6 ps of the mean arrival, and its ``scan_en`` report
-   * - ``make grade-ports``
-     - The clock arrival at the port registers and the port paths of the
-       grade
+       held to 52.6 ps of the mean arrival, and its ``scan_en`` report, with
+       ``check-utilization`` last, which fails (see Outline)
+   * - ``make grade-ports``, ``make grade-paths``
+     - The clock arrival at the port registers and the port paths, and the
+       worst path of each class, of the grade
    * - ``make signoff``
-     - Revisions 0 to 2 and the 950 MHz grade, two whole runs at a time. For
-       each, the whole sign-off run on the routed design, sign-off's power
-       and ir on the sustained workload, then the project's own checks
-       (``make checks``, ``make eco-checks``, ``make eco2-checks``, ``make
-       grade-checks``). Revision 2's whole run waits for the base's and the
-       grade's for revision 2's. ``SIGNOFF_OPTIONS=--release`` makes every
-       whole run a release run
+     - Revision 3 and the grade, each built to its final database, GDS and
+       views, then their two whole runs side by side, each followed by its
+       sustained workload and its project checks. ``SIGNOFF_OPTIONS=--release``
+       makes both whole runs release runs. ``check-utilization`` fails both
+       parts (see Outline), so the target ends in an error once every other
+       check has run
+   * - ``make handoff``
+     - The hand-off package of revision 3's signed-off database, with a
+       manifest of sums, refused when a view is missing or from another
+       database (``make handoff-cases`` shows the refusals on revision 3's
+       build); ``make handoff-950`` packages the grade in the same way
    * - ``make check-cases``
      - Each project check on its bad case, which it must fail
-   * - ``make ir-signoff-sustained``
-     - ``signoff run`` with ``-D workload=sustained --only power,ir`` into
-       ``build/signoff/quilotoa_rtx-sustained``, failing when a check fails
-       or a figure is missing (``ir-signoff-virus`` does the same for the
-       virus)
-   * - ``make ir-report``
-     - Drop maps and per-rail figures of both workloads, from the whole
-       sign-off run and the sustained run
-   * - ``make handoff``
-     - The hand-off package of revision 2's signed-off database, with a
-       manifest of sums, refused when a view is missing or from another
-       database (``make handoff-cases`` shows both refusals on the base);
-       ``make handoff-rev1``, ``make handoff-base`` and ``make
-       handoff-950`` package revisions 1 and 0 and the grade in the same way
-   * - ``make port-report``
-     - The worst setup (SS) and hold (FF) path of each interface of the final
-       database, against an earlier report given as ``PORT_BEFORE``
+   * - ``make port-report``, ``make hold-report``, ``make
+       scan-enable-report``
+     - The worst setup (SS) and hold (FF) path of each interface, the hold
+       buffers by endpoint class and inserting stage, and the ``scan_en``
+       tree and its slack in ``shift``, on the build folder given as
+       ``PORT_STAGES``, ``HOLD_STAGES`` or ``SCAN_ENABLE_STAGES``
    * - ``make pin-table``
      - The pin plan's table for the integration notes, generated from the plan
-   * - ``make hold-report``
-     - The hold buffers of the final database by endpoint class and by the
-       stage that inserted them, against sign-off's hold slack, then the scan
-       links' skew, SI hold and clock-to-Q, and the corner that needs each pad
-   * - ``make scan-enable-report``
-     - The ``scan_en`` tree, its arrival and slack at every SE pin in the
-       shift mode at SS and FF, and the worst capture path at the shift
-       clock, after a held-``scan_en`` case that it must refuse
    * - ``make model``
      - The Murphi models of the protocol (outside CI)
    * - ``make ci``
-     - The bench, synthesis to detailed placement, equivalence, the early
-       sign-off and the floorplan checks of the base
+     - Revision 3's bench with coverage and mutants, its placement,
+       equivalence, early sign-off and floorplan checks, and its fault cases
    * - ``.ci/run``
-     - What CI runs on every landing, which adds revision 1's and 2's
-       benches, revision 2's race case and the grade's placement, early
-       sign-off and floorplan checks
+     - What CI runs on every landing, which adds the status race case, the
+       order cases, the bench script cases, the drawn ring phases, and the
+       grade's placement, early sign-off and floorplan checks
 
-``build/`` holds every output and is never committed.
+The base (revision 0) and the metal changes of revisions 1 and 2, with their
+targets in ``eco/`` and ``eco/rev2/``, are outside ``make signoff`` and CI,
+and they ran last at commit 64246d7 (release 1.6). ``build/`` holds every
+output and is never committed.
 
 Documents and pictures
 ----------------------
 
 - The Quilotoa-RTX specification (``doc/spec.rst``) gives the floorplan, the
-  spare cells, clocking, budgets, the RTL freeze and the procedure for a
-  metal-only change.
+  spare cells, clocking, budgets, the RTL freeze, the 950 MHz grade, how
+  revision 3 is built and the procedure for a metal-only change.
 - The Quilotoa-RTX interface (``doc/interface.rst``) gives the ports, record
   formats, slot rules, the ring frame, registers and counters, and what
-  revisions 1 and 2 change.
+  revisions 1 to 3 change.
 - The Quilotoa-RTX design review (``doc/design_review.rst``) holds the review
   table, each finding with its fix and the test or run that covers it.
 - The pin plan's tables (``doc/pin_plan.rst``) are generated from
   ``flow/pin_plan.tsv`` by ``make pin-table`` and included under Pins.
-- The Quilotoa-RTX testbench (``tb/README.rst``) describes the bench and its
-  known weaknesses.
+- The Quilotoa-RTX testbench (``tb/README.rst``) describes the bench,
+  revision 3's tests and the known weaknesses.
 - ``runs/`` holds the table of runs and a record of each run that decided
-  something, among them the spare cells (``runs/spares.rst``), the metal
-  changes (``runs/eco1.rst``, ``runs/eco2.rst``), the 950 MHz grade
-  (``runs/grade_950.rst``, with its worst path of each class in
-  ``runs/grade_950_paths.rst``), the power ratio check
-  (``runs/power_ratio_rev2.rst``), the traces of the random draws
-  (``runs/random_phase.rst``) and release 1.6 (``runs/release_1_6.rst``). The release record (``runs/releases.rst``)
-  gives every release from 1.0 on with its commit, its runs, its verdicts and
-  what changed.
-- ``eco/`` holds revision 1's RTL and testbench patches, its cones and taps,
-  and the scripts of the metal changes, and ``eco/rev2/`` holds revision 2's
-  patches, cones, taps and make include.
+  something. The release record (``runs/releases.rst``) gives every release
+  from 1.0 on with its commit, its runs, its verdicts and what changed.
+- ``rev3/`` holds revision 3's RTL and testbench patches, its list of bench
+  runs and its make includes. ``eco/`` and ``eco/rev2/`` hold the patches of
+  revisions 1 and 2, which revision 3's sources apply first, and the scripts
+  of the metal changes.
 - ``grade/`` holds the 950 MHz grade's constraint patch, its source script,
   its layout settings and its make include.
 - ``tools/`` names the tools, their versions and which one runs each step.
 
-The drop maps ``doc/ir_virus.png`` and ``doc/ir_sustained.png`` show the two
-workloads on revision 2's database, from sign-off's ir checks in run
-``release_1_4``, drawn by ``scripts/reports/ir_map.py`` (``make ir-report``
-draws the base's). The routed layout picture ``doc/quilotoa_rtx.png`` shows
-the base from run ``release_1_3``, which is the same database.
-``doc/eco1_change.png`` shows revision 1's rerouted nets (``make
-eco-picture``, run ``release_1_3``), and ``doc/eco2_change.png`` shows
-revision 2's (``make eco2-picture``, development build of the same
-database). ``doc/quilotoa_rtx_950.png`` shows the routed 950 MHz grade
-(``make grade-picture``, run ``grade_second``, the database that run
-``release_1_5`` and ``release_1_6`` rebuilt).
+The routed layout pictures ``doc/quilotoa_rtx.png`` (revision 3) and
+``doc/quilotoa_rtx_950.png`` (the grade) are drawn from the layouts by
+``make rev3-picture`` and ``make grade-picture``.

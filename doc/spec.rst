@@ -959,9 +959,9 @@ capture edge at 10 ns. ``scan_en`` falls after the last shift edge and must
 reach every scan flop and clock gate before the capture edge, then rises after
 the capture edge and must reach them before the next shift edge. It has the
 scan ports' budget of 4.0 ns outside the block and 0 ns minimum, counted from
-``clk`` at its mean register arrival, because 11,552 of its 11,980 loads are
+``clk`` at its mean register arrival, because 11,531 of its 11,962 loads are
 on ``clk``. The ring chain shifts on the same tester edges, so ``scan_en``
-reaches its 428 loads on ``ring_clk`` as an ordinary path at 10 ns and not as
+reaches its 431 loads on ``ring_clk`` as an ordinary path at 10 ns and not as
 a crossing. ``test_mode`` stays a constant in timing, because it is static
 for a whole test.
 
