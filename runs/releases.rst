@@ -1,11 +1,27 @@
 Releases
 ========
 
-Each release of Quilotoa-RTX up to 1.6 was rebuilt from a clean checkout of
+Each release of Quilotoa-RTX up to 1.7 was rebuilt from a clean checkout of
 its commit and signed off there. Releases 1.0, 1.1 and 1.2 still rebuild from
 their own checkouts. The runs are named as in the table of runs, and each
 release has its own record beside this one with its setup and verdicts. The
 newest release comes first.
+
+Release 1.7
+-----------
+
+Release 1.7 is commit 3dde572, and its release run is ``release_1_7``
+(record Release 1.7, ``runs/release_1_7.rst``). The layout runs
+``rev3_first`` to ``rev3_fourth`` and the sign-off runs ``signoff_rev3`` and
+``signoff_950c`` came before it (``runs/rev3.rst``).
+
+The release makes revision 3, revision 2's logic with three mends (design
+review, rows 53 to 55), synthesized and laid out afresh at 850 MHz, and lays
+the grade out afresh on the same logic. Both were signed off with
+``--release`` (SIGNOFF PASS, 30 and 30 passed), and the record check passed
+28 of 28 on each. The base and revisions 1 and 2 are outside ``make signoff``
+and rebuild at commit 64246d7. ``check-utilization`` fails both parts, a
+listed miss.
 
 Release 1.6
 -----------

@@ -344,3 +344,60 @@ what changed.
      - 0
      - 0
      - 18,550 and 18,664
+   * - ``rev3_first``
+     - Revision 3 and the grade from synthesis to GDS; sign-off's electrical
+       check failed revision 3's ``ring_rst_n`` (no port buffer)
+       (``runs/rev3.rst``)
+     - +36.8, +16.9 for the grade (layout)
+     - 0
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+   * - ``rev3_second``
+     - GDS with the reset pins' buffers kept; sign-off's non-bench checks
+       passed on both, the pin plan check failed chain 15 of revision 3
+     - not recorded
+     - 0
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+   * - ``rev3_third``
+     - Global route, stopped with four M6 gcells one track over
+     - not timed after the stop
+     - 
+     - 
+     - 4 gcells
+     - 
+     - 
+   * - ``rev3_fourth``
+     - GDS of both parts with each chain ended near its pin and the M6/M7
+       reserve at 10%; the databases of release 1.7
+     - +40.8, +28.4 for the grade (layout)
+     - 0
+     - +8.8, +11.0 for the grade (layout)
+     - 0
+     - 0
+     - 18,621 and 18,790
+   * - ``signoff_rev3``, ``signoff_950c``, ``signoff_rev3_bench``, ``signoff_950c_bench``
+     - Sign-off's checks of ``rev3_fourth`` with ``--record``, every check
+       passed (goals wait for the layout figures in the bench runs)
+     - +45.5, +30.7 for the grade
+     - 0
+     - +6.7 (FF), +10.6 (FF) for the grade
+     - 0
+     - 0
+     - 18,621 and 18,790
+   * - ``release_1_7``
+     - ``make signoff SIGNOFF_OPTIONS=--release`` from a clean checkout of
+       commit 3dde572: revision 3 and the grade rebuilt (same final DEFs as
+       ``rev3_fourth``) and signed off with ``--release`` (SIGNOFF PASS, 30
+       and 30 passed), their sustained workloads and the project's checks,
+       of which ``check-utilization`` failed both
+     - +45.5, +30.7 for the grade
+     - 0
+     - +6.7 (FF), +10.6 (FF) for the grade
+     - 0
+     - 0
+     - 18,621 and 18,790
