@@ -113,12 +113,12 @@ grade-checks: $(GRADE_SOURCE)
 grade-ports: $(GRADE_SOURCE)
 	+$(GRADE_MAKE) port-clock port-report PORT_DIR=build/ports_950
 
-# Hand-off package of the grade, beside those of revisions 0 to 2
+# Hand-off package of the grade, beside revision 3's
 handoff-950:
 	$(HANDOFF_PYTHON) scripts/handoff/handoff.py --stages $(GRADE_DIR) --signoff $(GRADE_SIGNOFF) \
 		--sustained $(GRADE_SUSTAINED) --out $(GRADE_DIR)/handoff
 
-# Worst setup and hold path of each class, for the grade and for revision 2
+# Worst setup and hold path of each class, for the grade, and for revision 2 at commit 64246d7
 grade-paths: $(GRADE_SOURCE)
 	+$(GRADE_MAKE) paths-report PATHS_DIR=build/paths_950
 
