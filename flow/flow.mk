@@ -80,7 +80,7 @@ FLOORPLAN_BAD := tests/cases/floorplan_bad.tcl
 floorplan-check: $(PLACED) $(FLOW_RESULTS)/2_3_scan_swap.def floorplan-check-bad
 	@echo "Floorplan check on $(FLOW_RESULTS)/3_3_detail_place.def"
 	@CHECK_CASE= $(CHECK_FLOORPLAN) > $(FLOW_LOGS)/floorplan_check.log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL|Floorplan check)' $(FLOW_LOGS)/floorplan_check.log || tail -n 20 $(FLOW_LOGS)/floorplan_check.log; \
+	grep -E '^(PASS|FAIL|WAIVED|Floorplan check)' $(FLOW_LOGS)/floorplan_check.log || tail -n 20 $(FLOW_LOGS)/floorplan_check.log; \
 	[ $$status -eq 0 ] || exit $$status; \
 	echo "Pin plan check on $(FLOW_RESULTS)/3_3_detail_place.def"; \
 	python3 scripts/checks/check_pin_plan.py $(FLOW_RESULTS)/3_3_detail_place.def --doc doc/pin_plan.rst \
@@ -100,7 +100,7 @@ floorplan-check: $(PLACED) $(FLOW_RESULTS)/2_3_scan_swap.def floorplan-check-bad
 floorplan-check-bad: $(PLACED) $(FLOW_RESULTS)/2_3_scan_swap.def
 	@mkdir -p $(FLOW_LOGS)
 	@echo "Floorplan check on the bad case $(FLOORPLAN_BAD)"
-	@CHECK_CASE=$(abspath $(FLOORPLAN_BAD)) $(CHECK_FLOORPLAN) > $(FLOW_LOGS)/floorplan_check_bad.log 2>&1; status=$$?; \
+	@CHECK_CASE=$(abspath $(FLOORPLAN_BAD)) FLOORPLAN_UTILIZATION_WAIVER= $(CHECK_FLOORPLAN) > $(FLOW_LOGS)/floorplan_check_bad.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL)' $(FLOW_LOGS)/floorplan_check_bad.log; \
 	for name in column keep-outs 'pin sides' 'routing layers' 'scan chains' 'spare grid'; do \
 	  grep -q "^FAIL $$name" $(FLOW_LOGS)/floorplan_check_bad.log || { echo "Bad case: $$name did not fail"; exit 1; }; \

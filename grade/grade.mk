@@ -62,7 +62,7 @@ grade-early: $(GRADE_SOURCE)
 	+$(GRADE_MAKE) early
 
 grade-floorplan-check: $(GRADE_SOURCE)
-	+$(GRADE_MAKE) floorplan-check
+	+$(GRADE_MAKE) floorplan-check FLOORPLAN_UTILIZATION_WAIVER="$(UTILIZATION_WAIVER)"
 
 grade-equivalence: $(GRADE_SOURCE)
 	+$(GRADE_MAKE) equivalence

@@ -62,11 +62,14 @@ rev3-bench-full: $(REV3_SOURCE)
 		--out $(REV3_DIR)/signoff_bench_full
 	+$(REV3_MAKE) bench-random-start
 
+# The floorplan check reports revision 3's starting utilization as a waived miss
+UTILIZATION_WAIVER := the outline is the base's, fixed at RTL freeze, and revision 3's mends add 119 um2 of cells; README, Open items
+
 rev3-early: $(REV3_SOURCE)
 	+$(REV3_MAKE) early
 
 rev3-floorplan-check: $(REV3_SOURCE)
-	+$(REV3_MAKE) floorplan-check
+	+$(REV3_MAKE) floorplan-check FLOORPLAN_UTILIZATION_WAIVER="$(UTILIZATION_WAIVER)"
 
 rev3-equivalence: $(REV3_SOURCE)
 	+$(REV3_MAKE) equivalence

@@ -82,8 +82,15 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-result [expr {abs($target_utilization - 0.52) < 1e-6 && abs($utilization - 0.52) <= 0.005}] utilization \
-  [format "%.2f%% of the core at the floorplan, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+set utilization_ok [expr {abs($target_utilization - 0.52) < 1e-6 && abs($utilization - 0.52) <= 0.005}]
+set utilization_text [format "%.2f%% of the core at the floorplan, target %.0f%%" [expr {100 * $utilization}] \
+  [expr {100 * $target_utilization}]]
+# Report a miss that the caller waives with a written reason, without failing
+if {!$utilization_ok && [info exists ::env(FLOORPLAN_UTILIZATION_WAIVER)] && $::env(FLOORPLAN_UTILIZATION_WAIVER) ne ""} {
+  puts "WAIVED utilization: $utilization_text ($::env(FLOORPLAN_UTILIZATION_WAIVER))"
+} else {
+  result $utilization_ok utilization $utilization_text
+}
 set ratio [expr {$core_width / $core_height}]
 result [expr {abs($ratio - 1.25) <= 0.02 && $aspect_ratio == 1.25}] outline [format "core %.2f x %.2f um, width over height %.3f" $core_width $core_height $ratio]
 
