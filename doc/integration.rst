@@ -80,7 +80,8 @@ grid below hold for all of them. Revision 3's mends add 119 um2 of cells at
 synthesis, so ``check-utilization`` gives 52.50% on revision 3's floorplan
 (``make rev3-checks``), and 52.79% on the grade's, which is synthesized at
 the shorter period (``make grade-checks``). Both lie outside the check's
-window of 52 +/- 0.5%, and the check fails both parts.
+window of 52 +/- 0.5%, and the check fails both parts. The floorplan checks
+in CI report the same item as waived, with that reason.
 
 Pins
 ----
