@@ -46,7 +46,9 @@ include eco/eco.mk
 include eco/rev2/eco2.mk
 include eco/rev2/variant.mk
 include rev3/rev3.mk
+include rev4/rev4.mk
 include rev3/cases.mk
+include rev4/cases.mk
 include grade/grade.mk
 include tools/eco.mk
 endif
@@ -105,29 +107,30 @@ model:
 	$(MAKE) -C model/murphi
 
 # Whole sign-off run on the routed design, sign-off's power and ir on the
-# sustained workload, then the project's own checks, on revision 3 and on
+# sustained workload, then the project's own checks, on revision 4 and on
 # the 950 MHz grade
 #
 # Both are laid out side by side, and their two whole runs fit in memory side
 # by side. SIGNOFF_OPTIONS passes options such as --release to both whole runs.
-# The base and the metal changes of revisions 1 and 2 are outside this target.
+# The base, the metal changes of revisions 1 and 2 and revision 3 are outside
+# this target.
 SIGNOFF_THREADS ?= 7
 SIGNOFF_OPTIONS ?=
 
-signoff: rev3-build grade-build
-	$(MAKE) -j 2 rev3-signoff grade-signoff
+signoff: rev4-build grade-build
+	$(MAKE) -j 2 rev4-signoff grade-signoff
 
 # Small routed pictures for the README and the integration guide, from the
-# routed layout pictures of revision 3 and the grade (make rev3-picture
+# routed layout pictures of revision 4 and the grade (make rev4-picture
 # grade-picture)
-doc/quilotoa_rtx.png: build/$(DESIGN)_rev3/$(DESIGN)_routed.png
+doc/quilotoa_rtx.png: build/$(DESIGN)_rev4/$(DESIGN)_routed.png
 	convert $< -resize 480x -colors 64 $@
 
 doc/quilotoa_rtx_950.png: build/$(DESIGN)_950/$(DESIGN)_routed.png
 	convert $< -resize 480x -colors 64 $@
 
 # Continuous integration
-ci: rev3-bench-full rev3-place rev3-equivalence rev3-early rev3-floorplan-check rev3-cases
+ci: rev4-bench-full rev4-place rev4-equivalence rev4-early rev4-floorplan-check rev3-cases rev4-cases
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -1,4 +1,4 @@
-# 950 MHz grade: revision 3's logic, synthesized and laid out afresh at a
+# 950 MHz grade: revision 4's logic, synthesized and laid out afresh at a
 # 1.052 ns core period on the base's outline, pins, bumps and grid
 #
 # The grade's rules are the base's, run in a second make with the grade's
@@ -23,12 +23,12 @@ GRADE_CHECKS_DIR := build/checks_950
 .PHONY: grade-source grade-synth grade-place grade grade-gds grade-views grade-picture grade-build \
 	grade-early grade-bench grade-equivalence grade-floorplan-check
 
-# Revision 3's patched sources with the grade's clock period and constraints
-$(GRADE_DIR)/source.inputs: $(REV3_SOURCE) FORCE
-	$(call content_stamp,$(REV3_SOURCE) $(wildcard constraints/*.sdc) grade/constraints.patch grade/source.py)
+# Revision 4's patched sources with the grade's clock period and constraints
+$(GRADE_DIR)/source.inputs: $(REV4_SOURCE) FORCE
+	$(call content_stamp,$(REV4_SOURCE) $(wildcard constraints/*.sdc) grade/constraints.patch grade/source.py)
 
 $(GRADE_SOURCE): $(GRADE_DIR)/source.inputs
-	python3 grade/source.py --design $(REV3_SOURCE) --sdc-patch grade/constraints.patch \
+	python3 grade/source.py --design $(REV4_SOURCE) --sdc-patch grade/constraints.patch \
 		$(foreach clock,$(GRADE_CLOCKS),--clock $(clock)) --out $(GRADE_SRC)
 
 grade-source: $(GRADE_SOURCE)
@@ -67,7 +67,7 @@ grade-floorplan-check: $(GRADE_SOURCE)
 grade-equivalence: $(GRADE_SOURCE)
 	+$(GRADE_MAKE) equivalence
 
-# The grade runs revision 3's bench at its own clock period
+# The grade runs revision 4's bench at its own clock period
 grade-bench: $(GRADE_SOURCE)
 	signoff run -j $(THREADS) $(GRADE_CONFIG) --only lock,design,bench --out $(GRADE_DIR)/signoff_bench
 
@@ -99,7 +99,7 @@ grade-checks: $(GRADE_SOURCE)
 	$(CHECKS_PYTHON) $(CHECKS)/check_vt_share.py $(GRADE_DIR)/6_final.v
 	$(CHECKS_PYTHON) $(CHECKS)/check_power_ratio.py $(GRADE_DIR)/6_final.v --def $(GRADE_DIR)/6_final.def \
 		--spef $(GRADE_DIR)/6_final_TT.spef --sdc $(GRADE_SDC)/func.sdc --design $(GRADE_SOURCE) \
-		--rtl $(REV3_RTL_FILES) $(addprefix tb/macros/,$(addsuffix .v,$(MACROS))) --bench $(REV3_BENCH_FILES)
+		--rtl $(REV4_RTL_FILES) $(addprefix tb/macros/,$(addsuffix .v,$(MACROS))) --bench $(REV4_BENCH_FILES)
 	$(CHECKS_PYTHON) $(CHECKS)/check_timing_model.py $(GRADE_DIR)/6_final.def --constraints $(GRADE_SDC)
 	$(CHECKS_PYTHON) $(CHECKS)/check_pin_plan.py $(GRADE_DIR)/6_final.def --doc $(PIN_TABLE) \
 		--chains $(GRADE_DIR)/4_1_scan_chains.txt
@@ -113,7 +113,7 @@ grade-checks: $(GRADE_SOURCE)
 grade-ports: $(GRADE_SOURCE)
 	+$(GRADE_MAKE) port-clock port-report PORT_DIR=build/ports_950
 
-# Hand-off package of the grade, beside revision 3's
+# Hand-off package of the grade, beside revision 4's
 handoff-950:
 	$(HANDOFF_PYTHON) scripts/handoff/handoff.py --stages $(GRADE_DIR) --signoff $(GRADE_SIGNOFF) \
 		--sustained $(GRADE_SUSTAINED) --out $(GRADE_DIR)/handoff

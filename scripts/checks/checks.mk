@@ -72,8 +72,8 @@ define expect_fail
 endef
 
 CHECKS_DIR_CASES := build/checks/cases
-# The timing model cases start from revision 3's views
-CHECK_CASES_STAGES ?= build/quilotoa_rtx_rev3
+# The timing model cases start from revision 4's views
+CHECK_CASES_STAGES ?= build/quilotoa_rtx_rev4
 
 check-cases:
 	@mkdir -p $(CHECKS_DIR_CASES)

@@ -10,8 +10,8 @@ HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 
 .PHONY: handoff handoff-rev2 handoff-rev1 handoff-base handoff-cases
 
-# Revision 3 is the block that is handed off
-handoff: handoff-rev3
+# Revision 4 is the block that is handed off
+handoff: handoff-rev4
 
 # Revision 2, the second metal change
 handoff-rev2:
@@ -32,5 +32,5 @@ handoff-base:
 HANDOFF_CASES := build/handoff_cases
 
 handoff-cases:
-	@HANDOFF_PYTHON=$(HANDOFF_PYTHON) tests/cases/handoff_bad.sh $(REV3_DIR) $(REV3_SIGNOFF) \
-		$(REV3_SUSTAINED) $(HANDOFF_CASES)
+	@HANDOFF_PYTHON=$(HANDOFF_PYTHON) tests/cases/handoff_bad.sh $(REV4_DIR) $(REV4_SIGNOFF) \
+		$(REV4_SUSTAINED) $(HANDOFF_CASES)
