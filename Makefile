@@ -42,6 +42,9 @@ include scripts/reports/ir.mk
 include scripts/reports/ports.mk
 include scripts/reports/scan_enable.mk
 include scripts/reports/paths.mk
+# Revisions 1 and 2: patched sources, benches and cases. Their metal changes
+# (eco/metal.mk, eco/rev2/metal.mk and tools/eco.mk) are outside the build and
+# CI, and run at the commit that the README names.
 include eco/eco.mk
 include eco/rev2/eco2.mk
 include eco/rev2/variant.mk
@@ -50,7 +53,6 @@ include rev4/rev4.mk
 include rev3/cases.mk
 include rev4/cases.mk
 include grade/grade.mk
-include tools/eco.mk
 endif
 
 # Content stamps

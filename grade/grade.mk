@@ -73,7 +73,7 @@ grade-bench: $(GRADE_SOURCE)
 
 # Sign-off of the grade, its sustained workload and the project's checks
 .PHONY: grade-signoff grade-signoff-run grade-ir-signoff-sustained grade-checks grade-ports handoff-950 \
-	grade-paths eco2-paths
+	grade-paths
 
 grade-signoff-run:
 	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) $(GRADE_CONFIG)
@@ -118,9 +118,6 @@ handoff-950:
 	$(HANDOFF_PYTHON) scripts/handoff/handoff.py --stages $(GRADE_DIR) --signoff $(GRADE_SIGNOFF) \
 		--sustained $(GRADE_SUSTAINED) --out $(GRADE_DIR)/handoff
 
-# Worst setup and hold path of each class, for the grade, and for revision 2 at commit 64246d7
+# Worst setup and hold path of each class of the grade
 grade-paths: $(GRADE_SOURCE)
 	+$(GRADE_MAKE) paths-report PATHS_DIR=build/paths_950
-
-eco2-paths:
-	+$(MAKE) paths-report PATHS_STAGES=$(ECO2_DIR) PATHS_DIR=build/paths_eco2

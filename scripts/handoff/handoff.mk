@@ -8,20 +8,10 @@ HANDOFF_SIGNOFF ?= build/signoff/$(DESIGN)
 HANDOFF_SUSTAINED ?= build/signoff/$(DESIGN)-sustained
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 
-.PHONY: handoff handoff-rev2 handoff-rev1 handoff-base handoff-cases
+.PHONY: handoff handoff-base handoff-cases
 
 # Revision 4 is the block that is handed off
 handoff: handoff-rev4
-
-# Revision 2, the second metal change
-handoff-rev2:
-	$(HANDOFF_PYTHON) scripts/handoff/handoff.py --stages $(ECO2_DIR) --signoff $(ECO2_SIGNOFF) \
-		--sustained $(ECO2_SUSTAINED) --out $(ECO2_DIR)/handoff
-
-# Revision 1, the first metal change
-handoff-rev1:
-	$(HANDOFF_PYTHON) scripts/handoff/handoff.py --stages $(ECO_DIR) --signoff $(ECO_SIGNOFF) \
-		--sustained $(ECO_SUSTAINED) --out $(ECO_DIR)/handoff
 
 # Revision 0, the base layout
 handoff-base:
