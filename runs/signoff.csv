@@ -38,19 +38,19 @@ quilotoa_rtx_950,bench_virus_sram_access_pct_state0,100
 quilotoa_rtx_950,bench_virus_sram_access_pct_state1,100
 quilotoa_rtx_950,bench_virus_sram_access_pct_state2,100
 quilotoa_rtx_950,bench_virus_sram_access_pct_state3,100
-quilotoa_rtx_950,cell_area_um2,10362.9
+quilotoa_rtx_950,cell_area_um2,10391.9
 quilotoa_rtx_950,core_area_um2,34103.6
 quilotoa_rtx_950,die_area_um2,34910.9
 quilotoa_rtx_950,excepted_endpoints,1320
 quilotoa_rtx_950,exceptions,9
-quilotoa_rtx_950,hold_slack_ns,0.010591
+quilotoa_rtx_950,hold_slack_ns,0.009709
 quilotoa_rtx_950,max_delays_ns,1.052
 quilotoa_rtx_950,period_ns,1.052
-quilotoa_rtx_950,power_mw,66.7328
-quilotoa_rtx_950,setup_slack_ns,0.030726
-quilotoa_rtx_950,synth_cells,64142
+quilotoa_rtx_950,power_mw,66.833
+quilotoa_rtx_950,setup_slack_ns,0.018404
+quilotoa_rtx_950,synth_cells,64414
 quilotoa_rtx_950,timed_endpoints,61016
-quilotoa_rtx_950,wire_length_um,480955
+quilotoa_rtx_950,wire_length_um,485127
 quilotoa_rtx_eco1,bench_first_burst_cycles,12
 quilotoa_rtx_eco1,bench_power_window_end_ns,5079.73
 quilotoa_rtx_eco1,bench_power_window_start_ns,963.732
@@ -129,3 +129,29 @@ quilotoa_rtx_rev3,setup_slack_ns,0.045486
 quilotoa_rtx_rev3,synth_cells,63169
 quilotoa_rtx_rev3,timed_endpoints,61016
 quilotoa_rtx_rev3,wire_length_um,479152
+quilotoa_rtx_rev4,bench_first_burst_cycles,12
+quilotoa_rtx_rev4,bench_power_window_end_ns,5079.73
+quilotoa_rtx_rev4,bench_power_window_start_ns,963.732
+quilotoa_rtx_rev4,bench_sustained_bursts_per_kcycle,562
+quilotoa_rtx_rev4,bench_sustained_events_per_kcycle,1000
+quilotoa_rtx_rev4,bench_virus_sram_access_pct_list0,100
+quilotoa_rtx_rev4,bench_virus_sram_access_pct_list1,100
+quilotoa_rtx_rev4,bench_virus_sram_access_pct_list2,100
+quilotoa_rtx_rev4,bench_virus_sram_access_pct_list3,100
+quilotoa_rtx_rev4,bench_virus_sram_access_pct_state0,100
+quilotoa_rtx_rev4,bench_virus_sram_access_pct_state1,100
+quilotoa_rtx_rev4,bench_virus_sram_access_pct_state2,100
+quilotoa_rtx_rev4,bench_virus_sram_access_pct_state3,100
+quilotoa_rtx_rev4,cell_area_um2,10196.5
+quilotoa_rtx_rev4,core_area_um2,34103.6
+quilotoa_rtx_rev4,die_area_um2,34910.9
+quilotoa_rtx_rev4,excepted_endpoints,1320
+quilotoa_rtx_rev4,exceptions,9
+quilotoa_rtx_rev4,hold_slack_ns,0.01089
+quilotoa_rtx_rev4,max_delays_ns,1.176
+quilotoa_rtx_rev4,period_ns,1.176
+quilotoa_rtx_rev4,power_mw,59.2857
+quilotoa_rtx_rev4,setup_slack_ns,0.054554
+quilotoa_rtx_rev4,synth_cells,63351
+quilotoa_rtx_rev4,timed_endpoints,61016
+quilotoa_rtx_rev4,wire_length_um,478448
