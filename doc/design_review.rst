@@ -40,7 +40,10 @@ requests (run record ``runs/random_phase.rst``). Each failure was traced to
 the bench's scoreboard; the lanes agreed with the model on every update.
 Rows 53 to 55 are faults of revision 2's RTL, which the grade carried too,
 shown at the ports at ``LANES = 4`` and ``LANES = 2`` after release 1.6.
-Revision 3 mends each at its cause (run record ``runs/rev3.rst``).
+Revision 3 mends each at its cause (run record ``runs/rev3.rst``). Row 56 is
+a fault of revision 3's RTL, which the grade carried too, shown at the ports
+at ``LANES = 4`` and ``LANES = 2`` after release 1.7. Revision 4 mends it
+(run record ``runs/rev4.rst``).
 
 The bench runs named in the last column are those of the top-level testbench
 (``+test=NAME``). The self-test of the reference model is
@@ -567,3 +570,20 @@ The bench runs named in the last column are those of the top-level testbench
        asynchronously. They are out of the scan chains, and the release at
        their clear pins is timed as recovery and removal.
      - ``core_reset`` (``reset_edge``, 6 cases); ``make rev3-cases``
+   * - 56
+     - A NACK or trim to an idle go-back slot, no other traffic. Row 53's
+       mend writes its pending bit at R + 2, the edge at which the drain
+       search samples the bitmap, so the search finds the row one issue slot
+       later than any other operation's, and the first burst comes after 13
+       to 14 cycles against the 11 to 12 of the table in Throughput and
+       latency. A first mend that wrote the read cycle's result at R + 1
+       and corrected it at R + 2 let a go-back loss beyond the next PSN,
+       which stores nothing, draw an empty drain (``goback_resume``, 0.409
+       NACKs a cycle against 0.45).
+     - Moderate
+     - Revision 4. The drain search takes the bit being written at its
+       sampling edge as if it were set: the row wins the grant when it comes
+       first in round-robin order from the pointer or no other row is set,
+       unless its own drain is in flight.
+     - ``first_burst`` (``first_burst_goback``, 32 tries; ``first_burst_busy``;
+       ``drain_spacing``); ``make rev4-cases``

@@ -368,7 +368,7 @@ Addr  Name        Type  Contents
 0x00  ID          RO    0x51525458
 0x01  STATUS      RO    bit 0 core ready, bit 1 core access pending,
                         bit 2 core access dropped (revisions 1 to 3)
-0x02  REV         RO    bits 7:0 revision (revisions 1 to 3)
+0x02  REV         RO    bits 7:0 revision (revisions 1 to 4)
 0x04  CMD_BASE    RW    bits 23:0 base for an open command
 0x05  CMD_NEXT    RW    bits 23:0 next PSN for an open command
 0x06  CMD_EXEC    WO    bits 9:0 slot, bit 16 go-back, bits 25:24 op
@@ -404,16 +404,18 @@ adds REV and STATUS bit 2. Revision 2 is a second metal-only change, laid on
 revision 1, that closes a race in the status decision and keeps snapshots
 taken in a core reset out of COUNT0 to COUNT7. Revision 3 is revision 2's
 logic with three mends in the lanes and the input streams, laid out afresh.
-Read REV to tell them apart: revision 0 answers status 3, and revisions 1 to
-3 answer status 0 with their number in bits 7:0 and 0 above.
+Revision 4 is revision 3's logic with the first burst of a go-back slot as
+early as that of any other slot, laid out afresh. Read REV to tell them
+apart: revision 0 answers status 3, and revisions 1 to 4 answer status 0
+with their number in bits 7:0 and 0 above.
 A write to REV returns status 3 and has no effect. The revisions differ only
 where this section and Resets say so.
 
-The 950 MHz grade carries revision 3's logic, so REV reads 3 on it too and
-the block behaves exactly as revision 3 does. REV numbers the revisions of
+The 950 MHz grade carries revision 4's logic, so REV reads 4 on it too and
+the block behaves exactly as revision 4 does. REV numbers the revisions of
 the logic, which both parts share, so it cannot tell the grade from the
-850 MHz revision 3. The NIC knows which part it was built
-with, and software must take the grade from there. A later metal change of
+850 MHz revision 4. The NIC knows which part it was built
+with, and software must take the grade from there. A later change of
 either part takes the next REV value that neither part has used, so that a
 REV value never names two different logics.
 
@@ -498,6 +500,22 @@ low at every ``clk`` edge at which the core is in reset (see Resets).
        ``rst_n`` falls
      - Taken and dropped with the queues
      - Not taken, because ready is low
+
+Revision 4 keeps revision 3's behaviour and gives a NACK or trim to an idle
+go-back slot its first burst as early as for any other slot. In revision 3
+the lane found such a slot's pending bit one issue slot late, so its first
+burst came up to two cycles later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Revision 3
+     - Revision 4
+   * - A NACK or trim to an idle go-back slot, no other traffic
+       (``make rev4-cases``)
+     - First burst after 13 to 14 cycles
+     - First burst after 11 to 12 cycles
 
 Counters
 ~~~~~~~~

@@ -122,8 +122,10 @@ operation, counted from its read edge R.
        drain-in-flight bit cleared. A drain's burst enters its lane queue.
    * - R + 2
      - The list update result is captured in the SRAM write registers, and a
-       go-back NACK or trim writes its pending bit from it. A window update
-       enters its lane queue, and the counters count.
+       go-back NACK or trim writes its pending bit from it. The drain search,
+       which samples at this edge, takes that bit as if it were already
+       written. A window update enters its lane queue, and the counters
+       count.
    * - R + 3
      - Both SRAMs write the row.
 
@@ -182,7 +184,9 @@ reference model implements them.
   leaves. The update cycle compares both resume candidates (the stored one,
   raised to the base, and the inserted first PSN) with the new next PSN, so a
   go-back NACK or trim writes its pending bit there, one edge after the other
-  operations.
+  operations. The drain search samples at that same edge and takes the bit
+  being written as if it were set (see Drain and pending search), so such a
+  row is found as early as any other operation's.
 * A NACK sends a window update when it leaves the base at a different value,
   and on every open-bit-0 load, because the window controller may never have
   seen the value already stored (a provisional base, say). A trim never sends
@@ -200,6 +204,13 @@ not empty. The pending search picks one row a cycle in round robin, masks the
 rows in the drain-in-flight mask, and moves its pointer past the row it
 granted. The grant is registered and becomes a drain operation when the issue
 arbiter accepts it and a burst credit is free.
+
+A go-back NACK or trim writes its pending bit at the edge at which the search
+samples, so the search takes that one bit beside the bitmap: when the update
+sets it, its row is granted if it comes first in round-robin order from the
+pointer or no other row is set, unless a drain of that row is in flight. The
+owed bit only chooses between that row and the tree's choice at the grant
+register's input, so the search tree itself still starts from registers.
 
 A selective drain sends the first 16 PSNs at most of the lowest interval and
 leaves the rest stored. A go-back drain sends up to 16 PSNs from the resume
@@ -904,10 +915,9 @@ to the first edge at which ``burst_valid`` is high, with no other traffic.
    * - Total, budget 16
      - 11 to 12
 
-The bench measures this figure in its first-burst run. A go-back slot writes
-its pending bit one edge later, so its first burst can take 2 cycles more
-(14 cycles in revision 3's first-burst run, against 12 for a selective
-slot).
+The bench measures this figure in its first-burst run, on never-opened,
+selective and go-back slots, and holds every first burst to the table's
+total.
 
 Scan
 ----
@@ -1003,8 +1013,8 @@ Targets
 -------------
 
 The 950 MHz grade is a faster part for the same slot of the NIC floorplan.
-It carries revision 3's logic, that is the base RTL with the changes of
-revisions 1 to 3, so REV reads 3 on it as on revision 3. The grade is
+It carries revision 4's logic, that is the base RTL with the changes of
+revisions 1 to 4, so REV reads 4 on it as on revision 4. The grade is
 synthesized and laid out afresh at its own period on the base's outline, pin
 plan, bumps and M8/M9 grid, with the same floorplan rules, spare cells and
 16 scan chains. Its sign-off configuration is ``quilotoa_rtx_950``.
@@ -1129,10 +1139,21 @@ The spare clusters cannot take either, so revision 3 is synthesized and laid
 out afresh at 1.176 ns on the base's outline, pin plan, bumps and M8/M9 grid,
 with the same floorplan rules, spare cells and 16 scan chains, as the grade
 is. Its sources are the base RTL and bench with the patches of revisions 1
-to 3 applied in turn (``rev3/``), and its sign-off configuration is
-``quilotoa_rtx_rev3``. The scripts of the metal changes of revisions 1 and 2
-stay in ``eco/`` but are outside ``make signoff`` and CI, and they ran last
-at commit 64246d7 (release 1.6).
+to 3 applied in turn (``rev3/``).
+
+Revision 4 lets the drain search take a go-back NACK's or trim's pending bit
+at the edge at which the update writes it (see Drain and pending search),
+so that a go-back slot's first burst meets the table in Throughput and
+latency. It is laid out afresh in the same way, from the patches of
+revisions 1 to 4 (``rev4/``), and its sign-off configuration is
+``quilotoa_rtx_rev4``. A metal change would have been mapped onto revision
+3's database, for which no spare mapping was written, while the fresh layout
+repeats the procedure that revision 3 and the grade were signed off with.
+
+The rules of the metal changes of revisions 1 and 2 stay in the tree
+(``eco/metal.mk``, ``eco/rev2/metal.mk`` and ``tools/eco.mk``), but no make
+file includes them, so they are outside the build and CI. They run at commit
+64246d7 (release 1.6), where the Makefile includes them.
 
 A spare flop joins a scan chain in metal between two consecutive flops of its
 chain that share its clock leaf. The link's net moves from the second flop's
@@ -1146,8 +1167,8 @@ it by 36.6 ps or more without a delay cell.
 To make the next metal-only change:
 
 #. Write the RTL change as a patch on the frozen RTL, after those of the
-   revisions it builds on (``eco/`` holds revision 1's as ``rtl.patch``, and
-   ``rev3/`` revision 3's), and the test additions as a patch on the
+   revisions it builds on (``eco/`` holds revision 1's as ``rtl.patch``,
+   ``rev3/`` revision 3's and ``rev4/`` revision 4's), and the test additions as a patch on the
    testbench in the same way (``bench.patch``), applied to a copy by
    ``eco/source.py``. Have the change reviewed from the specification and
    the patch alone, and put the findings into the design review.
@@ -1158,8 +1179,9 @@ To make the next metal-only change:
    spare of its master nearby, and a cluster holds three NAND2, three
    inverters and two NOR2 of the common kinds.
 #. Make a new folder and configuration for the revision (as ``eco/rev2/``
-   with ``eco2.mk`` and ``signoff/quilotoa_rtx_eco2.toml``), starting from
-   the last released database of the part (revision 3's or the grade's),
+   with ``eco2.mk``, ``metal.mk`` and ``signoff/quilotoa_rtx_eco2.toml``,
+   with the Makefile including its rules and ``tools/eco.mk``), starting
+   from the last released database of the part (revision 4's or the grade's),
    whose final DEF is the ``start`` of the frozen table. A change on a change
    starts from the final DEF and chain order of the change before it, and finds the used spares taken, because their
    inputs no longer sit on the tie net. List by name, under ``except``, each
