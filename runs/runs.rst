@@ -401,3 +401,33 @@ what changed.
      - 0
      - 0
      - 18,621 and 18,790
+   * - ``rev4_first``
+     - Revision 4's first form (pending bit from the read cycle at R + 1) and
+       the grade to GDS; sign-off stopped before its bench, after the
+       bench's ``goback_resume`` failed at 0.409 NACKs a cycle
+       (``runs/rev4.rst``)
+     - +20.0 (layout)
+     - 0
+     - +8.3 (layout)
+     - 0
+     - 0
+     - not recorded
+   * - ``rev4_second``
+     - Revision 4 (late row in the drain search) and the grade to GDS; the
+       databases of release 1.8
+     - +42.4, +12.3 for the grade (layout)
+     - 0
+     - +10.9, +10.7 for the grade (layout)
+     - 0
+     - 0
+     - 18,623 and 18,819
+   * - ``signoff_rev4``, ``signoff_950d``
+     - Whole sign-off of ``rev4_second`` with ``--record`` (SIGNOFF PASS, 29
+       and 29 passed), its sustained workloads and the project's checks, of
+       which ``check-utilization`` failed both
+     - +54.6, +18.4 for the grade
+     - 0
+     - +10.9 (FF), +9.7 (FF) for the grade
+     - 0
+     - 0
+     - 18,623 and 18,819
