@@ -105,7 +105,7 @@ grade-checks: $(GRADE_SOURCE)
 		--chains $(GRADE_DIR)/4_1_scan_chains.txt
 	+$(GRADE_MAKE) scan-enable-report SCAN_ENABLE_DIR=build/scan_enable_950
 	@# The outline is the base's, fixed at RTL freeze, and the grade carries
-	@# revision 3's added cells in it, so this check fails the grade (a listed
+	@# revisions 3 and 4's added cells in it, so this check fails the grade (a listed
 	@# miss). It runs last so that every other check has run.
 	$(MAKE) check-utilization CHECKS_DIR=$(GRADE_CHECKS_DIR) CHECKS_STAGES=$(GRADE_DIR)
 

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 # Sources of the 950 MHz grade
 #
-# The grade is revision 3's logic at a shorter core period. This writes its
-# design description, pointing at revision 3's patched RTL and bench, and its
+# The grade is revision 4's logic at a shorter core period. This writes its
+# design description, pointing at revision 4's patched RTL and bench, and its
 # constraints: a copy of the project's SDC files with the grade's patch
 # applied. Everything written here is generated; the inputs are committed.
 
@@ -16,7 +16,7 @@ from pathlib import Path
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--design", required=True, help="revision 3's design description")
+    parser.add_argument("--design", required=True, help="revision 4's design description")
     parser.add_argument("--constraints", default="constraints", help="folder of the project's SDC files")
     parser.add_argument("--sdc-patch", required=True, help="the grade's patch to the SDC files")
     parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",

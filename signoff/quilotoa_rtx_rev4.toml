@@ -1,8 +1,8 @@
 # Quilotoa-RTX revision 4 sign-off
 #
-# Revision 3's logic with the go-back pending bit written as early as any
-# other operation's, synthesized and laid out afresh at 850 MHz on the base's
-# outline, pins, bumps and grid.
+# Revision 3's logic with the drain search taking a go-back NACK's or trim's
+# pending bit at the edge that writes it, synthesized and laid out afresh at
+# 850 MHz on the base's outline, pins, bumps and grid.
 
 include = ["signoff/quilotoa_rtx.limits.toml", "signoff/quilotoa_rtx.power.toml",
            "signoff/quilotoa_rtx.$workload.toml", "signoff/quilotoa_rtx.common.toml"]
