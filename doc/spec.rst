@@ -848,11 +848,12 @@ included.
      - ``scan_en`` to every scan flop and clock gate
 
 The internal figure is the period less the external delay and the setup
-uncertainty (for bursts, 1.176 - 0.470 - 0.035 = 0.67 ns). The ready inputs
-are the tightest paths at the ports, because each drives the load enables of
-its output register and the valid of its skid register (66 flops for
-``burst_ready`` in the routed netlist). Registering the ready first would either send a
-record twice or halve the stream, so it is not done.
+uncertainty (for bursts, 1.176 - 0.470 - 0.035 = 0.67 ns). Each ready input
+drives the load enables of its output register and the valid of its skid
+register. Registering the ready first would either send a record twice or
+halve the stream, so it is not done. On revision 4 at SS the NACK inputs
+have the least setup slack of the ports (+95.9 ps) and the ready inputs keep
+more than +370 ps (``make rev4-ports``).
 
 The clock tree reaches every register and the eight SRAM clock pins with an
 insertion delay of at most 350 ps and a skew of at most 80 ps at every corner.
