@@ -1,11 +1,33 @@
 Releases
 ========
 
-Each release of Quilotoa-RTX up to 1.7 was rebuilt from a clean checkout of
+Each release of Quilotoa-RTX up to 1.8 was rebuilt from a clean checkout of
 its commit and signed off there. Releases 1.0, 1.1 and 1.2 still rebuild from
 their own checkouts. The runs are named as in the table of runs, and each
 release has its own record beside this one with its setup and verdicts. The
 newest release comes first.
+
+Release 1.8
+-----------
+
+Release 1.8 is commit dce12d2, and its release run is ``release_1_8``
+(record Release 1.8, ``runs/release_1_8.rst``). The layout runs
+``rev4_first`` and ``rev4_second`` and the sign-off runs ``signoff_rev4``
+and ``signoff_950d`` came before it (``runs/rev4.rst``).
+
+The release makes revision 4, revision 3's logic with the drain search
+taking a go-back NACK's or trim's pending bit at the edge that writes it,
+so that an idle go-back slot's first burst comes after 11 to 12 cycles as
+the specification's table gives (design review, row 56). Both parts were
+laid out afresh and signed off with ``--release`` (SIGNOFF PASS, 30 and 30
+passed), and the record check passed 28 of 28 on each. The metal change
+rules of revisions 1 and 2 are now outside the build and run at commit
+64246d7, and revision 3 rebuilds at commit 3dde572. ``check-utilization``
+fails both parts, a listed miss. ``make signoff`` took 61 minutes, and the
+final DEFs (sha256 6ef940b428a0 and cf4c6aca0be8) are those of
+``signoff_rev4`` and ``signoff_950d``. When the release was recorded, the
+commits after dce12d2 changed only documents, records, comments and help
+text.
 
 Release 1.7
 -----------

@@ -431,3 +431,15 @@ what changed.
      - 0
      - 0
      - 18,623 and 18,819
+   * - ``release_1_8``
+     - ``make signoff SIGNOFF_OPTIONS=--release`` from a clean checkout of
+       commit dce12d2: revision 4 and the grade rebuilt (same final DEFs as
+       ``rev4_second``) and signed off with ``--release`` (SIGNOFF PASS, 30
+       and 30 passed), their sustained workloads and the project's checks,
+       of which ``check-utilization`` failed both
+     - +54.6, +18.4 for the grade
+     - 0
+     - +10.9 (FF), +9.7 (FF) for the grade
+     - 0
+     - 0
+     - 18,623 and 18,819
