@@ -1,7 +1,7 @@
 Quilotoa-RTX integration
 ========================
 
-Quilotoa-RTX (``quilotoa_rtx``) is a flat ASAP7 block of 70,588 placed cells
+Quilotoa-RTX (``quilotoa_rtx``) is a flat ASAP7 block of 70,551 placed cells
 with four lanes and eight SRAMs. It runs on the 850 MHz core clock ``clk``
 and on the 100 MHz register-ring clock ``ring_clk``, and it carries 16 scan
 chains. It takes NACK records and trim notices on its west edge and sends
@@ -10,10 +10,11 @@ registers over the ring on its south edge. The ports and the record formats
 are given in the Quilotoa-RTX interface, and this guide adds what you need to
 place, feed, clock and test the block in the NIC top level.
 
-You receive revision 3 at 850 MHz, or the 950 MHz grade, which carries the
-same logic at a 1.052 ns core period (see 950 MHz grade). Revision 3 is
-revision 2's logic with three mends, which close rows 53 to 55 of the
-Quilotoa-RTX design review:
+You receive revision 4 at 850 MHz, or the 950 MHz grade, which carries the
+same logic at a 1.052 ns core period (see 950 MHz grade). Revision 4 is
+revision 3's logic with one more mend. Revision 3 is revision 2's logic with
+three mends, which close rows 53 to 55 of the Quilotoa-RTX design review, and
+revision 4 carries all three:
 
 - A go-back slot owes PSNs only while its resume PSN is behind its next PSN
   after every update, so a record that later moves the next PSN can't make
@@ -25,26 +26,35 @@ Quilotoa-RTX design review:
   synchronized core reset, so they are low at every ``clk`` edge at which the
   core is in reset.
 
-The Quilotoa-RTX interface gives each case (Revisions, Resets). Revision 3 is
+Revision 4's own mend closes row 56:
+
+- The drain search takes a go-back NACK's or trim's pending bit at the edge
+  at which the update writes it, as if the bit were already set. That row
+  wins the grant when it comes first in round-robin order from the search
+  pointer, or when no other row is set, unless a drain of that row is in
+  flight. An idle go-back slot therefore sends its first burst as early as a
+  selective or never-opened slot, after 11 to 12 cycles.
+
+The Quilotoa-RTX interface gives each case (Revisions, Resets). Revision 4 is
 not a metal change. It is synthesized and laid out afresh at 1.176 ns on the
 outline, pin plan, bumps and M8/M9 grid of the base layout, with sign-off
-configuration ``signoff/quilotoa_rtx_rev3.toml`` and build folder
-``build/quilotoa_rtx_rev3``. The grade is laid out afresh in the same way in
+configuration ``signoff/quilotoa_rtx_rev4.toml`` and build folder
+``build/quilotoa_rtx_rev4``. The grade is laid out afresh in the same way in
 ``build/quilotoa_rtx_950``. Both carry the base's 56 clusters of spare cells
 (1,008 cells, 98.8 um2), all of them unused, for a later metal change.
 
-``make signoff`` builds and signs off these two parts. Release 1.7 is commit
-3dde572, and its release run ``release_1_7`` builds both from a clean
+``make signoff`` builds and signs off these two parts. Release 1.8 is commit
+dce12d2, and its release run ``release_1_8`` builds both from a clean
 checkout of that commit with ``make signoff SIGNOFF_OPTIONS=--release``.
 The release record (``runs/releases.rst``) gives the verdicts of run
-``release_1_7`` and the sha256 sums of its final DEFs. The figures below were
-measured on the same databases: sign-off's in runs ``signoff_rev3``
-(revision 3) and ``signoff_950c`` (grade), with the bench, coverage, mutants
-and gate simulation in runs ``signoff_rev3_bench`` and
-``signoff_950c_bench``, and the project's in ``make
-rev3-checks``, ``make grade-checks``, ``make rev3-ports``, ``make
-grade-ports``, ``make rev3-paths`` and ``make grade-paths``, or in the report
-that they name. Figures that rest on the SRAMs' typical-only views are
+``release_1_8`` and the sha256 sums of its final DEFs. The figures below were
+measured on the databases of layout run ``rev4_second``, whose final DEFs
+run ``release_1_8`` rebuilt with the same sha256 sums. Sign-off's come from the whole runs
+``signoff_rev4`` (revision 4) and ``signoff_950d`` (grade), which include
+the bench, coverage, mutants and gate simulation, and the project's from
+``make rev4-checks``, ``make grade-checks``, ``make rev4-ports``, ``make
+grade-ports``, ``make rev4-paths`` and ``make grade-paths``, or from the
+report that they name. Figures that rest on the SRAMs' typical-only views are
 estimates and are marked so.
 
 Outline
@@ -76,9 +86,9 @@ placed in orientation N (R0).
 The outline was frozen at the RTL freeze from the base's scan-inserted
 netlist at a starting utilization of 52% (Quilotoa-RTX specification,
 Floorplan, and RTL freeze). Every part keeps it, so that the pins, bumps and
-grid below hold for all of them. Revision 3's mends add 119 um2 of cells at
-synthesis, so ``check-utilization`` gives 52.50% on revision 3's floorplan
-(``make rev3-checks``), and 52.79% on the grade's, which is synthesized at
+grid below hold for all of them. The mends of revisions 3 and 4 add cells at
+synthesis, so ``check-utilization`` gives 52.56% on revision 4's floorplan
+(``make rev4-checks``), and 52.94% on the grade's, which is synthesized at
 the shorter period (``make grade-checks``). Both lie outside the check's
 window of 52 +/- 0.5%, and the check fails both parts. The floorplan checks
 in CI report the same item as waived, with that reason.
@@ -90,9 +100,9 @@ Signal pins lie on three edges, and the north edge has none. The pin plan
 (``flow/pin_plan.tsv``) gives every signal pin its place, and the floorplan
 stage places each pin there once, fixed. No later stage moves a pin, so the
 positions below hold for every layout of this outline, and a change of them
-is a change of the plan. The floorplan checks (``make rev3-floorplan-check``
+is a change of the plan. The floorplan checks (``make rev4-floorplan-check``
 and ``make grade-floorplan-check``, in CI) hold the placed DEF to the plan
-pin by pin, and ``check-pin-plan`` in ``make rev3-checks`` and ``make
+pin by pin, and ``check-pin-plan`` in ``make rev4-checks`` and ``make
 grade-checks`` holds the final DEF to it.
 
 Pins on the west and east edges are M4 rectangles of 0.084 x 0.024 um, and
@@ -199,7 +209,7 @@ x + 1.562 for a VSS bump). Below M8 the grid carries M7 straps (0.544 um at
 10.8 um), M6 and M5 straps (at 5.4 um), the M1 and M2 rails, and M5 straps
 over the SRAMs' M4 supply pins. The Quilotoa-RTX specification gives the
 reasons (Power grid and IR drop). The strap counts and extents above are
-those of the final DEFs of revision 3 and the grade, which have the same
+those of the final DEFs of revision 4 and the grade, which have the same
 grid.
 
 The drop analysis fed each net only at the feed points that the power grid
@@ -231,9 +241,9 @@ Port budgets count from the mean clock arrival at the block's registers, so
 you should clock the transmit scheduler, the receive pipeline and the window
 controller at the same insertion delay as the block's port registers. The
 figures below are measured from the clock pin, without the analysis derates,
-on revision 3. The grade's are given under 950 MHz grade.
+on revision 4. The grade's are given under 950 MHz grade.
 
-.. list-table:: Clock tree of ``clk`` on revision 3
+.. list-table:: Clock tree of ``clk`` on revision 4
    :header-rows: 1
 
    * - Figure
@@ -242,51 +252,51 @@ on revision 3. The grade's are given under 950 MHz grade.
      - FF
      - Source
    * - Insertion delay, latest sink
-     - 250.5 ps
-     - 188.0 ps
-     - 153.3 ps
+     - 230.3 ps
+     - 173.5 ps
+     - 142.3 ps
      - ``check-clock``
    * - Earliest sink
-     - 218.4 ps
-     - 162.7 ps
-     - 129.7 ps
+     - 208.4 ps
+     - 154.1 ps
+     - 124.5 ps
      - ``check-clock``
    * - Skew over 11,251 register and SRAM clock pins
-     - 32.1 ps
-     - 25.3 ps
-     - 23.6 ps
+     - 21.9 ps
+     - 19.4 ps
+     - 17.8 ps
      - ``check-clock``
    * - Mean arrival, all sinks
-     - 234.7 ps
-     - 174.8 ps
-     - 141.5 ps
+     - 220.5 ps
+     - 164.0 ps
+     - 132.8 ps
      - ``check-clock``
    * - Mean arrival, 414 port registers
-     - 231.2 ps
-     - 172.7 ps
-     - 140.2 ps
-     - ``make rev3-ports``, below
+     - 218.2 ps
+     - 162.2 ps
+     - 131.5 ps
+     - ``make rev4-ports``, below
    * - Farthest port register from the mean of all sinks
-     - 15.6 ps
-     - 10.6 ps
-     - 7.7 ps
+     - 9.2 ps
+     - 7.0 ps
+     - 6.0 ps
      - ``check-clock``
 
 The limits are 350 ps of insertion delay and 80 ps of skew at each corner, and
 59 ps (5% of the period) between a port register and the mean. The
-``check-clock`` figures of the table come from ``make rev3-checks``. The
-sign-off report of run ``signoff_rev3`` gives a mean clock arrival of
-225.8 ps at SS, 168.9 ps at TT and 137.3 ps at FF, and port registers in
-``func`` at most 12.7 ps from it. The sign-off extracts the routed database
+``check-clock`` figures of the table come from ``make rev4-checks``. The
+sign-off report of run ``signoff_rev4`` gives a mean clock arrival of
+212.6 ps at SS, 158.9 ps at TT and 129.4 ps at FF, and port registers in
+``func`` at most 12.6 ps from it. The sign-off extracts the routed database
 again with different settings and counts a different set of port registers,
-so its means lie up to 8.9 ps below the check's. The check's figures are
+so its means lie up to 7.9 ps below the check's. The check's figures are
 taken on the SPEF that you receive, and are the ones your timing at the top
 will reproduce.
 
 The port registers of each interface, and the mean of their clock arrival,
 are:
 
-.. list-table:: Clock arrival at the port registers of revision 3
+.. list-table:: Clock arrival at the port registers of revision 4
    :header-rows: 1
    :widths: 28 12 20 20 20
 
@@ -297,29 +307,29 @@ are:
      - FF, mean (range)
    * - NACK records
      - 197
-     - 234.4 (227.7 to 242.0) ps
-     - 174.3 (170.1 to 178.9) ps
-     - 140.8 (137.9 to 143.9) ps
+     - 218.8 (214.3 to 221.4) ps
+     - 162.6 (159.1 to 165.1) ps
+     - 131.8 (128.9 to 134.2) ps
    * - Trim notices
      - 101
-     - 226.9 (219.1 to 231.8) ps
-     - 169.9 (164.3 to 173.6) ps
-     - 138.0 (133.9 to 141.1) ps
+     - 216.8 (214.8 to 221.2) ps
+     - 161.7 (159.7 to 164.9) ps
+     - 131.7 (129.7 to 134.1) ps
    * - Bursts
      - 66
-     - 232.2 (227.6 to 239.4) ps
-     - 174.5 (171.0 to 179.8) ps
-     - 142.7 (139.1 to 146.7) ps
+     - 217.6 (211.9 to 224.0) ps
+     - 161.7 (157.3 to 167.0) ps
+     - 130.5 (126.8 to 135.1) ps
    * - Window updates
      - 50
-     - 225.8 (221.2 to 234.6) ps
-     - 169.8 (167.1 to 175.2) ps
-     - 138.9 (137.3 to 142.0) ps
+     - 219.1 (211.2 to 223.3) ps
+     - 162.4 (157.0 to 165.4) ps
+     - 131.0 (127.1 to 133.5) ps
    * - Register ring (``ring_clk``)
      - 103
-     - 132.0 (130.9 to 132.6) ps
-     - 97.5 (96.8 to 98.5) ps
-     - 77.8 (76.9 to 79.7) ps
+     - 121.9 (120.1 to 125.9) ps
+     - 86.8 (84.9 to 90.4) ps
+     - 67.2 (65.0 to 70.7) ps
 
 The four core interfaces hold the 414 port registers of ``check-clock``
 between them, and no register serves two interfaces.
@@ -335,13 +345,13 @@ check does. For each interface it collects the registers that the input
 ports reach (``get_fanout -endpoints_only -only_cells``) and those that
 drive the output ports (``get_fanin -startpoints_only -only_cells``), leaves
 out clock gates, and averages ``arrival_max_rise`` over their clock pins.
-``make rev3-ports`` runs it on revision 3's build folder, and ``make
+``make rev4-ports`` runs it on revision 4's build folder, and ``make
 grade-ports`` on the grade's, each followed by ``make port-report``.
 
-The ring clock's tree is small: 430 sinks, 133.6 ps of insertion delay at SS
-(99.7 ps at TT, 80.7 ps at FF) and 5.3 ps of skew at SS (5.2 ps at TT,
-5.1 ps at FF), from ``check-clock``. Its mean arrival is 130.7 ps at SS,
-96.7 ps at TT and 77.8 ps at FF.
+The ring clock's tree is small: 430 sinks, 125.9 ps of insertion delay at SS
+(90.4 ps at TT, 70.7 ps at FF) and 6.3 ps of skew at SS (5.5 ps at TT,
+5.7 ps at FF), from ``check-clock``. Its mean arrival is 122.7 ps at SS,
+87.5 ps at TT and 68.1 ps at FF.
 
 The timing models carry the insertion delay of both clocks as clock tree path
 tables, indexed by the slew at the clock pin, so your timing at the top sees
@@ -414,8 +424,8 @@ the release runs as follows.
        lane then clears its 256 rows, and ``nack_ready`` and ``trim_ready``
        rise together. The bench measured 260 ``clk`` cycles from the rise of
        ``rst_n`` to the rise of both readies, in each of the 71 core resets
-       of the twelve bench runs, in runs ``signoff_rev3_bench`` and
-       ``signoff_950c_bench``.
+       of the twelve bench runs, in runs ``signoff_rev4`` and
+       ``signoff_950d``.
        The ring sees the end of the sweep as STATUS bit 0 one ``ring_clk``
        edge after its synchronizer does (see Register ring).
    * - Ring (``ring_rst_n``)
@@ -424,9 +434,9 @@ the release runs as follows.
        one edge more (the fourth) for the synchronizer.
 
 The release at the clear pins of the two ready registers is timed as
-recovery and removal from the core reset synchronizer. On revision 3 these
-two registers hold the worst recovery slack (+876.5 ps at SS) and the worst
-removal slack (+73.4 ps at FF) of the block (run ``signoff_rev3``).
+recovery and removal from the core reset synchronizer. On revision 4 these
+two registers hold the worst recovery slack (+868.1 ps at SS) and the worst
+removal slack (+79.1 ps at FF) of the block (run ``signoff_rev4``).
 
 The handshake between the domains leaves reset in a fixed order. The ring
 end leaves with the ring's synchronized reset, but not before the second
@@ -466,9 +476,9 @@ The frame, the registers (ID reads 0x51525458) and the counters are
 specified in the Quilotoa-RTX interface (Register ring).
 
 Read REV (0x02) to tell the parts apart: revision 0 answers status 3, and
-revisions 1 to 3 answer status 0 with their number in data byte 0. Revision
-3 and the grade both read 3, so the ring does not tell the grade from
-revision 3 (see 950 MHz grade).
+revisions 1 to 4 answer status 0 with their number in data byte 0. Revision
+4 and the grade both read 4, so the ring does not tell the grade from
+revision 4 (see 950 MHz grade).
 
 STATUS bit 2 tells you that a reset of the core dropped a core access. Read
 STATUS after each core access, once bit 1 is clear: bit 2 clear means the
@@ -506,18 +516,18 @@ that chain 0 lies furthest west of the ``clk`` chains, climbs the west half
 of its band in rows 2.16 um apart and comes down the east half. The stitch
 then moves the chain's flop nearest its ``scan_out`` pin to the end of the
 chain. Both ends of every chain therefore lie near the south edge, within
-46.4 um of its scan pins on revision 3 and 34.7 um on the grade
+30.2 um of its scan pins on revision 4 and 29.8 um on the grade
 (``check-pin-plan``, limit 60 um). After the clock tree is built, each chain
 is ordered again so that it takes the flops of one clock-tree leaf in a row,
 with its flops, head and tail unchanged.
 
 The lengths and inversions below were traced in the final netlists by
-``check-scan-shift`` (``make rev3-checks``, ``make grade-checks``), which
+``check-scan-shift`` (``make rev4-checks``, ``make grade-checks``), which
 then shifted a pattern through each chain in simulation without a wrong bit.
-Some links pass through a pair of inverters that the layout added, so a
-chain inverts once for each flop and twice for each pair. The two parts have
-the same chain lengths and polarities, but their chains hold other flops in
-another order.
+A chain inverts once for each flop and twice for each pair of inverters that
+the layout added on a link. Revision 4 has one such pair, on chain 12, and
+the grade has none. The two parts have the same chain lengths and
+polarities, but their chains hold other flops in another order.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -525,7 +535,7 @@ another order.
    * - Chain
      - Clock
      - Flops
-     - Inversions, revision 3
+     - Inversions, revision 4
      - Inversions, grade
      - ``scan_out`` against ``scan_in``
    * - 0
@@ -537,86 +547,86 @@ another order.
    * - 1
      - ``clk``
      - 749
-     - 753
-     - 753
+     - 749
+     - 749
      - inverted
    * - 2
      - ``clk``
      - 749
-     - 751
+     - 749
      - 749
      - inverted
    * - 3
      - ``clk``
      - 749
-     - 751
-     - 755
+     - 749
+     - 749
      - inverted
    * - 4
      - ``clk``
      - 749
-     - 755
-     - 753
+     - 749
+     - 749
      - inverted
    * - 5
      - ``clk``
      - 749
-     - 759
+     - 749
      - 749
      - inverted
    * - 6
      - ``clk``
      - 749
      - 749
-     - 753
+     - 749
      - inverted
    * - 7
      - ``clk``
      - 750
-     - 754
-     - 752
+     - 750
+     - 750
      - true
    * - 8
      - ``clk``
      - 749
-     - 755
-     - 755
+     - 749
+     - 749
      - inverted
    * - 9
      - ``clk``
      - 749
-     - 755
-     - 751
+     - 749
+     - 749
      - inverted
    * - 10
      - ``clk``
      - 749
-     - 751
-     - 755
+     - 749
+     - 749
      - inverted
    * - 11
      - ``clk``
      - 749
-     - 753
+     - 749
      - 749
      - inverted
    * - 12
      - ``clk``
      - 749
-     - 763
-     - 755
+     - 751
+     - 749
      - inverted
    * - 13
      - ``clk``
      - 749
-     - 753
+     - 749
      - 749
      - inverted
    * - 14
      - ``clk``
      - 750
-     - 756
-     - 756
+     - 750
+     - 750
      - true
    * - 15
      - ``ring_clk``
@@ -629,11 +639,14 @@ ASAP7's scan flop has only an inverted output, so each stage inverts. A
 chain delivers its input inverted when it holds an odd number of inversions,
 and your pattern tools must account for it.
 
-Your pattern tools must take revision 3's chain order from
-``build/quilotoa_rtx_rev3/4_1_scan_chains.txt`` and the grade's from
+Your pattern tools must take revision 4's chain order from
+``build/quilotoa_rtx_rev4/4_1_scan_chains.txt`` and the grade's from
 ``build/quilotoa_rtx_950/4_1_scan_chains.txt``, because each part's chains
-are stitched and ordered in its own layout. A part whose REV reads 2 is
-revision 2, whose chain order is rebuilt at commit 64246d7 (release 1.6).
+are stitched and ordered in its own layout. A part whose REV reads 3 is
+revision 3 or the grade of release 1.7, whose chain orders are rebuilt at
+commit 3dde572 (release 1.7). A part whose REV reads 2 is revision 2 or the
+grade of release 1.6, whose chain orders are rebuilt at commit 64246d7
+(release 1.6).
 
 You hold ``test_mode`` high for the whole test, so that both synchronized
 resets stay inactive and the reset pins reach only the synchronizers' flops.
@@ -655,8 +668,8 @@ enables of 11,663 flops and the test enables of 299 clock gates, and reaches
 the 431 loads on ``ring_clk`` as an ordinary path at 10 ns, because both
 clocks come from the same tester edge. ``test_mode`` is a constant in both
 modes. The layout built the ``scan_en`` tree for a capture edge at the core
-period, with at most 64 loads a net. On revision 3 it holds 199 buffers and
-402 inverters in 12 levels, and on the grade 206 buffers and 376 inverters in
+period, with at most 64 loads a net. On revision 4 it holds 316 buffers and
+386 inverters in 11 levels, and on the grade 362 buffers and 378 inverters in
 10 levels.
 
 .. list-table:: ``scan_en`` in ``shift``
@@ -664,55 +677,57 @@ period, with at most 64 loads a net. On revision 3 it holds 199 buffers and
    :widths: 36 16 16 16 16
 
    * - Figure
-     - Revision 3, SS
-     - Revision 3, FF
+     - Revision 4, SS
+     - Revision 4, FF
      - Grade, SS
      - Grade, FF
    * - Worst setup slack at an SE pin
-     - +5,462.0 ps
-     - +5,686.1 ps
-     - +5,480.5 ps
-     - +5,686.3 ps
+     - +5,420.9 ps
+     - +5,677.2 ps
+     - +5,495.3 ps
+     - +5,697.4 ps
    * - Worst hold slack at an SE pin
-     - +35.3 ps
-     - +27.9 ps
-     - +56.1 ps
-     - +34.5 ps
+     - +41.9 ps
+     - +23.5 ps
+     - +44.5 ps
+     - +27.3 ps
    * - Delay from the port to the SE pins, earliest to latest
-     - 52.5 to 362.9 ps
-     - 30.9 to 212.0 ps
-     - 110.3 to 354.5 ps
-     - 69.4 to 203.0 ps
+     - 75.9 to 401.7 ps
+     - 44.7 to 226.7 ps
+     - 79.6 to 324.8 ps
+     - 48.4 to 191.1 ps
    * - Latest arrival at an SE pin from the clock edge
-     - 4,609.9 ps
-     - 4,359.6 ps
-     - 4,594.8 ps
-     - 4,347.3 ps
+     - 4,633.0 ps
+     - 4,365.6 ps
+     - 4,555.7 ps
+     - 4,329.6 ps
 
 Every figure of the table comes from ``make scan-enable-report``, which
-``make rev3-checks`` and ``make grade-checks`` run on each part's build
+``make rev4-checks`` and ``make grade-checks`` run on each part's build
 folder and which reads the flow's own SPEF. Sign-off's slack check, in which
 every timing item passed in both modes at SS, TT and FF (runs
-``signoff_rev3`` and ``signoff_950c``), times the same pins. The worst
-capture path inside a clock has +8.85 ns of setup slack at SS on revision 3
-and +8.84 ns on the grade (the same report), and the worst hold slack in
-``shift`` is +6.7 ps at FF on revision 3 and +10.6 ps on the grade
-(sign-off).
+``signoff_rev4`` and ``signoff_950d``), times the same pins. The worst
+capture path at SS has +8.87 ns of setup slack on ``clk`` and +8.76 ns on
+``ring_clk`` on revision 4, and +8.96 ns and +8.84 ns on the grade (the same
+report). The worst hold slack in ``shift`` is +10.9 ps at FF on revision 4
+and +9.7 ps on the grade (sign-off).
 
 Views
 -----
 
-You receive the views of revision 3 in ``build/quilotoa_rtx_rev3/handoff/``,
-which ``make handoff`` fills from revision 3's final database, and those of
+You receive the views of revision 4 in ``build/quilotoa_rtx_rev4/handoff/``,
+which ``make handoff`` fills from revision 4's final database, and those of
 the grade in ``build/quilotoa_rtx_950/handoff/``, which ``make handoff-950``
 fills in the same way. Each package holds a manifest of the SHA-256 sums of
 its files (``MANIFEST.sha256``) and the sums of the database that it comes
 from (``database.sha256``), and it is refused unless every view was built
-from the database that the whole sign-off run judged. For release 1.7 that
-is run ``release_1_7`` at commit 3dde572. The two packages have the same pins
+from the database that the whole sign-off run judged. For release 1.8 that
+is run ``release_1_8`` at commit dce12d2. The two packages have the same pins
 and abstract outline, and each has its own timing models. A part whose REV
-reads 2 needs revision 2's views, which are rebuilt at commit 64246d7
-(release 1.6).
+reads 3 needs the views of revision 3 or of the release 1.7 grade, which are
+rebuilt at commit 3dde572 (release 1.7). A part whose REV reads 2 needs the
+views of revision 2 or of the release 1.6 grade, which are rebuilt at commit
+64246d7 (release 1.6).
 
 .. list-table::
    :header-rows: 1
@@ -765,21 +780,21 @@ with the shift models. Each model's port arcs (setup and hold at the inputs,
 clock to output at the outputs) agree with flat timing of the routed database
 at the same corner, for each of the nine port groups of the functional models
 at SS, TT and FF, the resets and scan ports included (``check-timing-model``,
-limit 5 ps). On revision 3 they agree within 0.84 ps, the largest difference
-being +0.84 ps on ``window_data[2]`` at SS (``make rev3-checks``), and on the
-grade within 0.58 ps (``make grade-checks``). The shift models agree with
-flat timing in ``shift`` within 0.57 ps for the scan ports and 0.26 ps for
-``scan_en`` on revision 3, and within 0.51 ps and 0.11 ps on the grade (the
+limit 5 ps). On revision 4 they agree within 0.82 ps, the largest difference
+being +0.82 ps on ``ring_out_data[5]`` at FF (``make rev4-checks``), and on
+the grade within 0.53 ps (``make grade-checks``). The shift models agree with
+flat timing in ``shift`` within 0.82 ps for the scan ports and 0.12 ps for
+``scan_en`` on revision 4, and within 0.46 ps and 0.53 ps on the grade (the
 same check). The models are written without the analysis derates, so apply
 your own derates to them. A reset input's arc is a recovery check against the
 model's clock pin, because a Liberty arc can't ignore clock latency as the
-block's maximum delay on the reset pins does. Sign-off found +45.5 ps of
-setup slack in ``func`` at SS and +6.7 ps of hold slack at FF on revision 3
-(run ``signoff_rev3``), and +30.7 ps and +10.6 ps on the grade (run
-``signoff_950c``).
+block's maximum delay on the reset pins does. Sign-off found +54.6 ps of
+setup slack in ``func`` at SS and +10.9 ps of hold slack at FF on revision 4
+(run ``signoff_rev4``), and +18.4 ps and +9.7 ps on the grade (run
+``signoff_950d``).
 
 Both modes share the structure below and differ in their periods and case
-analysis. The periods and budgets are revision 3's, and the grade's are given
+analysis. The periods and budgets are revision 4's, and the grade's are given
 under 950 MHz grade.
 
 .. list-table::
@@ -866,7 +881,7 @@ each interface (Timing).
 
 Every interface keeps its budget on both parts. The table gives the worst
 setup slack at SS and the worst hold slack at FF of each interface in
-``func``, from ``make rev3-ports`` and ``make grade-ports`` on the flow's own
+``func``, from ``make rev4-ports`` and ``make grade-ports`` on the flow's own
 SPEF, each against its own part's budgets. The NACK inputs have the least
 setup slack on both parts.
 
@@ -875,60 +890,60 @@ setup slack on both parts.
    :widths: 32 17 17 17 17
 
    * - Ports
-     - Revision 3, setup (SS)
-     - Revision 3, hold (FF)
+     - Revision 4, setup (SS)
+     - Revision 4, hold (FF)
      - Grade, setup (SS)
      - Grade, hold (FF)
    * - ``nack_valid``, ``nack_data`` in
-     - +110.9 ps
-     - +10.3 ps
-     - +79.1 ps
-     - +20.3 ps
+     - +95.9 ps
+     - +16.6 ps
+     - +80.3 ps
+     - +17.4 ps
    * - ``nack_ready`` out
-     - +315.2 ps
-     - +59.4 ps
-     - +265.5 ps
-     - +50.4 ps
+     - +313.5 ps
+     - +68.3 ps
+     - +253.4 ps
+     - +65.1 ps
    * - ``trim_valid``, ``trim_data`` in
-     - +172.7 ps
-     - +20.2 ps
-     - +109.1 ps
-     - +17.6 ps
+     - +160.9 ps
+     - +20.5 ps
+     - +163.4 ps
+     - +18.9 ps
    * - ``trim_ready`` out
-     - +378.4 ps
-     - +56.7 ps
-     - +289.0 ps
-     - +60.8 ps
+     - +401.4 ps
+     - +55.4 ps
+     - +354.9 ps
+     - +46.5 ps
    * - ``burst_ready`` in
-     - +341.9 ps
-     - +34.2 ps
-     - +232.7 ps
-     - +31.4 ps
+     - +386.3 ps
+     - +25.1 ps
+     - +287.8 ps
+     - +31.9 ps
    * - ``burst_valid``, ``burst_data`` out
-     - +382.4 ps
-     - +59.6 ps
-     - +343.4 ps
-     - +48.2 ps
+     - +426.3 ps
+     - +46.5 ps
+     - +334.3 ps
+     - +44.3 ps
    * - ``window_ready`` in
-     - +308.8 ps
-     - +34.5 ps
-     - +246.9 ps
-     - +35.2 ps
+     - +376.4 ps
+     - +15.9 ps
+     - +221.3 ps
+     - +30.4 ps
    * - ``window_valid``, ``window_data`` out
-     - +320.6 ps
-     - +57.7 ps
-     - +299.3 ps
-     - +44.9 ps
+     - +320.7 ps
+     - +54.6 ps
+     - +293.4 ps
+     - +47.3 ps
    * - ``ring_in_*`` in
-     - +5,167.9 ps
-     - +16.1 ps
-     - +5,400.3 ps
-     - +17.2 ps
+     - +5,360.9 ps
+     - +17.7 ps
+     - +5,379.7 ps
+     - +15.3 ps
    * - ``ring_out_*`` out
-     - +5,768.6 ps
-     - +55.7 ps
-     - +5,774.8 ps
-     - +48.3 ps
+     - +5,786.2 ps
+     - +45.6 ps
+     - +5,801.1 ps
+     - +49.0 ps
 
 The constraints hold these exceptions, each in both modes:
 
@@ -965,81 +980,82 @@ cycle of its window and the ring shifting. The sustained workload carries
 the window that the bench prints, from the point where the lists and queues
 have filled to the end of the offered traffic (4,116 ns for the virus and
 9,408 ns for the sustained workload at 1.176 ns). The whole sign-off run
-measures the virus, and ``make rev3-ir-signoff-sustained`` (``make
+measures the virus, and ``make rev4-ir-signoff-sustained`` (``make
 grade-ir-signoff-sustained`` for the grade) runs the same two checks on the
 sustained workload with the same SRAM power and feed points. ``make signoff``
 runs both, and the hand-off package carries their voltage files.
 
-The virus figures below come from the whole sign-off runs ``signoff_rev3``
-and ``signoff_950c``, and equal those of run ``release_1_7``. The sustained
-figures come from the sustained runs of ``release_1_7``, whose drop maps are
-``doc/ir_virus.png`` and ``doc/ir_sustained.png`` for revision 3.
+The virus figures below come from the whole sign-off runs ``signoff_rev4``
+and ``signoff_950d``, and the sustained figures from the sustained runs that
+follow them in the same ``make signoff``. The drop maps
+``doc/ir_virus.png`` and ``doc/ir_sustained.png`` are drawn from revision 4's
+two runs.
 
 .. list-table:: Virus workload
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Revision 3
+     - Revision 4
      - 950 MHz grade
    * - Power, SRAMs included
-     - 59.4 mW (sustained 52.0 mW)
-     - 66.7 mW (sustained 58.5 mW)
+     - 59.3 mW (sustained 52.0 mW)
+     - 66.8 mW (sustained 58.5 mW)
    * - SRAMs (estimate: stated access power and Liberty power)
-     - 38.8 mW
+     - 38.7 mW
      - 43.1 mW
    * - Standard cells
      - 20.6 mW (clock 4.1, registers 8.1, logic 8.4)
-     - 23.6 mW (clock 4.8, registers 9.1, logic 9.6)
+     - 23.7 mW (clock 4.6, registers 9.1, logic 9.9)
    * - Static drop, VDD
-     - 1.16% (8.11 mV)
-     - 1.24% (8.69 mV)
+     - 1.10% (7.69 mV)
+     - 1.33% (9.33 mV)
    * - Static drop, VSS
-     - 1.06% (7.43 mV)
-     - 1.10% (7.72 mV)
+     - 1.05% (7.35 mV)
+     - 1.21% (8.50 mV)
    * - Static drop of the sustained workload, VDD and VSS
-     - 0.95% and 0.98%
-     - 1.16% and 1.04%
+     - 1.03% and 0.99%
+     - 1.14% and 1.14%
 
 The project check ``check-power-ratio`` gives the standard-cell power of
-both workloads from RTL activity: 24.44 mW for the virus and 15.14 mW for the
-sustained workload on revision 3, a ratio of 1.614 (at least 1.25, ``make
-rev3-checks``), and 27.34 mW, 17.08 mW and 1.601 on the grade (``make
+both workloads from RTL activity: 24.61 mW for the virus and 15.04 mW for the
+sustained workload on revision 4, a ratio of 1.636 (at least 1.25, ``make
+rev4-checks``), and 27.70 mW, 17.12 mW and 1.618 on the grade (``make
 grade-checks``). It counts activity differently from the sign-off power
 check, so its figures differ from the table's.
 
 The limit is a static drop of 3% per rail at 1.2 times the virus power, which
-is 2.5% at the virus power. At 1.2 times revision 3's virus power the block's
-own drop, from the bump pads to the cells, is 9.74 mV (1.39%) on VDD and
-8.91 mV (1.27%) on VSS, 46% and 42% of the limit. That leaves 11.26 mV on VDD
-and 12.09 mV on VSS for the package and the grid above the bumps. On the
-grade the block's own drop at 1.2 times its virus power is 10.42 mV (1.49%)
-on VDD and 9.26 mV (1.32%) on VSS, which leaves 10.58 mV and 11.74 mV. Budget
-your own drop against the figures of the part that you place, because the
-drops of the levels add.
+is 2.5% at the virus power. At 1.2 times revision 4's virus power the block's
+own drop, from the bump pads to the cells, is 9.23 mV (1.32%) on VDD and
+8.82 mV (1.26%) on VSS, 44% and 42% of the limit. That leaves 11.77 mV on VDD
+and 12.18 mV on VSS for the package and the grid above the bumps. On the
+grade the block's own drop at 1.2 times its virus power is 11.20 mV (1.60%)
+on VDD and 10.20 mV (1.46%) on VSS, 53% and 49% of the limit, which leaves
+9.80 mV and 10.80 mV. Budget your own drop against the figures of the part
+that you place, because the drops of the levels add.
 
-On revision 3 the virus's worst VDD drop lies at a ``clk`` leaf buffer beside
-the pin edge of lane 1's list SRAM (85.0, 132.6 um), and its worst VSS drop
-at a register in the ingest region west of lane 0's column (21.9, 137.2 um).
-Both lie in the strip above the top bump row (y = 125 um), which is fed from
-below only. On the grade both worst drops lie at the clock buffer of lane 1's
-list SRAM (85.0, 166.1 um on VDD and 85.0, 165.8 um on VSS), under the north
-edge. Note that sign-off counts every SRAM at its full access power, although
-the sustained workload enables them on 75% of the cycles (87.5% in lane 3),
-so the sustained SRAM power is counted high by up to about 4.2 mW on
-revision 3 and 4.7 mW on the grade.
+On revision 4 the virus's worst VDD drop lies at the clock buffer of lane 1's
+list SRAM (85.0, 166.1 um), 57.3 um from the nearest VDD bump, and its worst
+VSS drop at the clock buffer of lane 2's list SRAM (124.3, 165.8 um),
+63.9 um from the nearest VSS bump. Both lie under the north edge, in the
+strip above the top bump row (y = 125 um), which is fed from below only. On
+the grade the worst VDD drop lies at a ``clk`` leaf buffer between the west
+die edge and lane 0's state SRAM (22.2, 62.4 um), 37.5 um from the VDD bump
+at (25, 25), and the worst VSS drop at the clock buffer of lane 2's list SRAM
+(124.3, 165.8 um), as on revision 4. Note that sign-off counts every SRAM at
+its full access power, although the sustained workload enables them on 75% of
+the cycles (87.5% in lane 3), so the sustained SRAM power is counted high by
+up to about 4.2 mW on revision 4 and 4.7 mW on the grade.
 
 Targets and results
 -------------------
 
-The table gives every target of the block with the figures of revision 3 and
-the grade. Sign-off's figures come from runs ``signoff_rev3`` and
-``signoff_950c``, and the project's from the target or check that the row
-names, run on the same routed databases. The bench, coverage, mutant and
-gate simulation figures come from runs ``signoff_rev3_bench`` and
-``signoff_950c_bench``. Figures
-that rest on the SRAMs' typical-only models (timing of paths through them,
-their power) are estimates.
+The table gives every target of the block with the figures of revision 4 and
+the grade. Sign-off's figures, the bench, coverage, mutants and gate
+simulation among them, come from runs ``signoff_rev4`` and ``signoff_950d``,
+and the project's from the target or check that the row names, run on the
+same routed databases. Figures that rest on the SRAMs' typical-only models
+(timing of paths through them, their power) are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -1047,43 +1063,43 @@ their power) are estimates.
 
    * - Target
      - Limit
-     - Revision 3
+     - Revision 4
      - 950 MHz grade
      - Source
    * - Core clock setup at SS (``func``), at 850 and 950 MHz
      - slack at least 0
-     - +45.5 ps
-     - +30.7 ps
+     - +54.6 ps
+     - +18.4 ps
      - sign-off, slack
    * - Scan shift at 100 MHz, setup at SS (``shift``)
      - slack at least 0
-     - +944.8 ps
-     - +802.5 ps
+     - +924.6 ps
+     - +801.0 ps
      - sign-off, slack
    * - Hold, both modes, all corners
      - slack at least 0
-     - +6.7 ps (FF)
-     - +10.6 ps (FF)
+     - +10.9 ps (FF)
+     - +9.7 ps (FF)
      - sign-off, slack
    * - Recovery and removal, all corners
      - slack at least 0
-     - recovery +876.5 ps (SS), removal +73.4 ps (FF)
-     - recovery +625.1 ps (SS), removal +149.8 ps (FF)
+     - recovery +868.1 ps (SS), removal +79.1 ps (FF)
+     - recovery +581.2 ps (SS), removal +176.6 ps (FF)
      - sign-off, slack
    * - ``scan_en`` to every scan flop and clock gate (``shift``)
      - slack at least 0
-     - setup +5,462.0 ps (SS), hold +27.9 ps (FF)
-     - setup +5,480.5 ps (SS), hold +34.5 ps (FF)
+     - setup +5,420.9 ps (SS), hold +23.5 ps (FF)
+     - setup +5,495.3 ps (SS), hold +27.3 ps (FF)
      - ``make scan-enable-report``
    * - Hold buffers
      - at most 1,760
-     - 1,558
-     - 1,574
-     - ``make rev3-ports``, ``make grade-ports``
+     - 1,266
+     - 1,403
+     - ``make rev4-ports``, ``make grade-ports``
    * - Instances
      - about 50,000 (ceiling 100,000)
-     - 63,169 after synthesis, 70,588 placed
-     - 64,142 after synthesis, 72,602 placed
+     - 63,351 after synthesis, 70,551 placed
+     - 64,414 after synthesis, 72,749 placed
      - sign-off, size and placement
    * - Spare cells
      - about 1% of the standard cells, a whole cluster within 20 um of
@@ -1093,33 +1109,33 @@ their power) are estimates.
      - placement log
    * - Equal to its RTL
      - proved
-     - revision 3's patched RTL
-     - revision 3's patched RTL
+     - revision 4's patched RTL
+     - revision 4's patched RTL
      - sign-off, rtl and equiv
    * - Clock insertion delay, ``clk``, every corner
      - at most 350 ps
-     - 250.5 (SS), 188.0 (TT), 153.3 ps (FF)
-     - 242.2 (SS), 180.9 (TT), 148.7 ps (FF)
+     - 230.3 (SS), 173.5 (TT), 142.3 ps (FF)
+     - 233.5 (SS), 174.6 (TT), 143.2 ps (FF)
      - ``check-clock``
    * - Clock skew over register and SRAM clock pins, ``clk``
      - at most 80 ps
-     - 32.1 (SS), 25.3 (TT), 23.6 ps (FF)
-     - 27.0 (SS), 21.7 (TT), 20.5 ps (FF)
+     - 21.9 (SS), 19.4 (TT), 17.8 ps (FF)
+     - 26.7 (SS), 23.7 (TT), 23.0 ps (FF)
      - ``check-clock``
    * - Port registers from the mean clock arrival
      - at most 5% of the period (59 ps, grade 52.6 ps)
-     - 15.6 (SS), 10.6 (TT), 7.7 ps (FF)
-     - 12.8 (SS), 10.2 (TT), 8.9 ps (FF)
+     - 9.2 (SS), 7.0 (TT), 6.0 ps (FF)
+     - 12.0 (SS), 7.9 (TT), 5.4 ps (FF)
      - ``check-clock``
    * - Static IR drop at the virus power, per rail
      - at most 2.5% (3% at 1.2 times)
-     - VDD 1.16% (8.1 mV), VSS 1.06% (7.4 mV)
-     - VDD 1.24% (8.7 mV), VSS 1.10% (7.7 mV)
+     - VDD 1.10% (7.7 mV), VSS 1.05% (7.3 mV)
+     - VDD 1.33% (9.3 mV), VSS 1.21% (8.5 mV)
      - sign-off, ir
    * - Power of the virus run, SRAMs included
      - reported
-     - 59.4 mW (SRAMs 38.8 mW, an estimate)
-     - 66.7 mW (SRAMs 43.1 mW, an estimate)
+     - 59.3 mW (SRAMs 38.7 mW, an estimate)
+     - 66.8 mW (SRAMs 43.1 mW, an estimate)
      - sign-off, power
    * - SRAM accesses in the virus window
      - every SRAM each cycle
@@ -1128,23 +1144,23 @@ their power) are estimates.
      - sign-off, bench
    * - Virus standard-cell power against the sustained run's
      - at least 1.25 times
-     - 1.614 (24.44 against 15.14 mW)
-     - 1.601 (27.34 against 17.08 mW)
+     - 1.636 (24.61 against 15.04 mW)
+     - 1.618 (27.70 against 17.12 mW)
      - ``check-power-ratio``
    * - Hand-off timing models against flat timing
      - within 5 ps
-     - within 0.84 ps, both modes, SS, TT and FF
-     - within 0.58 ps, both modes, SS, TT and FF
+     - within 0.82 ps, both modes, SS, TT and FF
+     - within 0.53 ps, both modes, SS, TT and FF
      - ``check-timing-model``
    * - SLVT share of instances
      - at most 35%
-     - 8.16% (5,759 of 70,596)
-     - 12.21% (8,869 of 72,610)
+     - 9.13% (6,439 of 70,559)
+     - 13.73% (9,993 of 72,757)
      - ``check-vt-share``
    * - Starting utilization
      - 52% (+/- 0.5%)
-     - 52.50%, fails (see Outline)
-     - 52.79%, fails (see Outline)
+     - 52.56%, fails (see Outline)
+     - 52.94%, fails (see Outline)
      - ``check-utilization``
    * - Die area at RTL freeze
      - at most 34,911 um2
@@ -1158,8 +1174,8 @@ their power) are estimates.
      - sign-off, bench
    * - First burst to an idle connection
      - at most 16 cycles
-     - 12 cycles (go-back slot 14)
-     - 12 cycles (go-back slot 14)
+     - 12 cycles
+     - 12 cycles
      - sign-off, bench
    * - Line and branch coverage
      - at least 90%
@@ -1182,6 +1198,11 @@ their power) are estimates.
        ``reset_edge``
      - the same RTL
      - ``make rev3-cases``
+   * - Fault of revision 3 (design review, row 56)
+     - every case fails on revision 3's RTL and passes
+     - 32 cases of ``first_burst_goback``
+     - the same RTL
+     - ``make rev4-cases``
    * - DRC and router violations
      - 0
      - 0, 0
@@ -1204,30 +1225,30 @@ their power) are estimates.
      - ``check-pin-plan``
    * - Scan chain ends from their scan pins
      - at most 60 um
-     - 46.4 um
-     - 34.7 um
+     - 30.2 um
+     - 29.8 um
      - ``check-pin-plan --chains``
 
-The sustained workload's power and drop (52.0 mW, 0.95% and 0.98% on
-revision 3, 58.5 mW, 1.16% and 1.04% on the grade, run ``release_1_7``) are
-reported by ``make rev3-ir-signoff-sustained`` and ``make
-grade-ir-signoff-sustained`` (see Power and IR drop), and carried in the
-hand-off package.
+The sustained workload's power and drop (52.0 mW, 1.03% and 0.99% on
+revision 4, 58.5 mW, 1.14% and 1.14% on the grade, runs ``signoff_rev4`` and
+``signoff_950d``) are reported by ``make rev4-ir-signoff-sustained`` and
+``make grade-ir-signoff-sustained`` (see Power and IR drop), and carried in
+the hand-off package.
 
 950 MHz grade
 -------------
 
-The 950 MHz grade is revision 3's RTL at a core period of 1.052 ns,
+The 950 MHz grade is revision 4's RTL at a core period of 1.052 ns,
 synthesized and laid out afresh on the outline, pin plan, bumps and power
-grid of revision 3 (configuration ``signoff/quilotoa_rtx_950.toml``). The
-sections Outline, Pins, and Power grid and bumps therefore hold for it as
-they stand. Its resets, register ring and scan protocol behave as revision
-3's, but its cells, clock trees, scan chains and port timing are its own, and
-the other sections give its measured figures beside revision 3's. REV reads
-3 on the grade, as on revision 3, so the NIC must know from its own build
-which part it carries.
+grid of revision 4, which are the base's (configuration
+``signoff/quilotoa_rtx_950.toml``). The sections Outline, Pins, and Power
+grid and bumps therefore hold for it as they stand. Its resets, register ring
+and scan protocol behave as revision 4's, but its cells, clock trees, scan
+chains and port timing are its own, and the other sections give its measured
+figures beside revision 4's. REV reads 4 on the grade, as on revision 4, so
+the NIC must know from its own build which part it carries.
 
-The grade's constraints differ from revision 3's in the core period, in
+The grade's constraints differ from revision 4's in the core period, in
 the four core interfaces' budgets, which keep their share of the period, and
 in the maximum delay of the clock crossings and the reset pins, which stays
 one core period (1.052 ns). The ring, the scan ports in ``shift`` and
@@ -1239,7 +1260,7 @@ one core period (1.052 ns). The ring, the scan ports in ``shift`` and
    :widths: 50 25 25
 
    * - Item
-     - Revision 3
+     - Revision 4
      - 950 MHz grade
    * - ``clk`` period in ``func``
      - 1.176 ns
@@ -1272,12 +1293,12 @@ one core period (1.052 ns). The ring, the scan ports in ``shift`` and
 The grade's clock trees are built as for the 850 MHz part, with no skew on
 purpose, but their cells are their own, so their arrivals are too. You must
 clock the partners of the four core interfaces at the grade's mean arrival at
-its port registers, which is about 5.5 ps earlier at SS than revision 3's,
-and clock the ring's partner at the grade's ring arrival, which is about
-21 ps later at SS. Balance the top level's trees with the grade's own views.
-The figures below come from ``make grade-checks`` and ``make grade-ports``
-on the grade's database, and are measured from the clock pin without the
-analysis derates.
+its port registers, which lies within 0.5 ps of revision 4's at every
+corner, and clock the ring's partner at the grade's ring arrival, which is
+about 10 ps later than revision 4's at every corner. Balance the top level's
+trees with the grade's own views. The figures below come from ``make
+grade-checks`` and ``make grade-ports`` on the grade's database, and are
+measured from the clock pin without the analysis derates.
 
 .. list-table:: What the top level sees on the grade
    :header-rows: 1
@@ -1288,40 +1309,40 @@ analysis derates.
      - TT
      - FF
    * - ``clk`` insertion delay, latest sink
-     - 242.2 ps
-     - 180.9 ps
-     - 148.7 ps
+     - 233.5 ps
+     - 174.6 ps
+     - 143.2 ps
    * - ``clk`` skew
-     - 27.0 ps
-     - 21.7 ps
-     - 20.5 ps
-   * - ``clk`` mean arrival, all sinks (revision 3)
-     - 229.7 ps (234.7)
-     - 170.6 ps (174.8)
-     - 137.8 ps (141.5)
-   * - ``clk`` mean arrival, 414 port registers (revision 3)
-     - 225.7 ps (231.2)
-     - 167.4 ps (172.7)
-     - 134.8 ps (140.2)
+     - 26.7 ps
+     - 23.7 ps
+     - 23.0 ps
+   * - ``clk`` mean arrival, all sinks (revision 4)
+     - 220.0 ps (220.5)
+     - 163.2 ps (164.0)
+     - 131.8 ps (132.8)
+   * - ``clk`` mean arrival, 414 port registers (revision 4)
+     - 217.8 ps (218.2)
+     - 162.3 ps (162.2)
+     - 131.4 ps (131.5)
    * - Farthest port register from the mean of all sinks
-     - 12.8 ps
-     - 10.2 ps
-     - 8.9 ps
-   * - ``ring_clk`` mean arrival, 103 port registers (revision 3)
-     - 153.4 ps (132.0)
-     - 113.6 ps (97.5)
-     - 91.2 ps (77.8)
+     - 12.0 ps
+     - 7.9 ps
+     - 5.4 ps
+   * - ``ring_clk`` mean arrival, 103 port registers (revision 4)
+     - 132.0 ps (121.9)
+     - 96.9 ps (86.8)
+     - 76.7 ps (67.2)
    * - ``ring_clk`` insertion delay and skew
-     - 156.9 and 5.2 ps
-     - 117.0 and 5.8 ps
-     - 94.9 and 6.6 ps
+     - 133.6 and 7.6 ps
+     - 98.9 and 6.2 ps
+     - 79.3 and 5.5 ps
 
-The port paths of the grade are given with revision 3's under Views. The
-grade's hold buffers number 1,574 (revision 3: 1,558).
+The port paths of the grade are given with revision 4's under Views. The
+grade's hold buffers number 1,403 (revision 4: 1,266).
 
 The SRAM access power is scaled by 950/850 in both workloads. ``make
 handoff-950`` fills ``build/quilotoa_rtx_950/handoff/`` with the grade's
-views, in the same files and with the same manifest as revision 3's package.
+views, in the same files and with the same manifest as revision 4's package.
 Your pattern tools must take the grade's chain order from
 ``build/quilotoa_rtx_950/4_1_scan_chains.txt`` (see Scan and test).
 
@@ -1337,8 +1358,8 @@ The following figures rest on estimates:
 - The SRAM power counts a stated access power of 3.0 mW for each list SRAM
   and 1.8 mW for each state SRAM at full access rate, 19.2 mW for the eight
   (21.4 mW on the grade). The power that the SRAMs' Liberty gives comes on
-  top of it, which is why the SRAMs reach 38.8 mW at the virus in run
-  ``signoff_rev3`` (43.1 mW in run ``signoff_950c``), so the SRAM power and
+  top of it, which is why the SRAMs reach 38.7 mW at the virus in run
+  ``signoff_rev4`` (43.1 mW in run ``signoff_950d``), so the SRAM power and
   the drop near the SRAMs are likely counted high.
 - Activity comes from simulation without cell delays, so glitch power is left
   out.
@@ -1357,17 +1378,20 @@ The following were not checked:
 - The SPEF that you receive is the layout flow's extraction. The sign-off
   extracted the routed database again with different settings, and its slack
   and clock figures rest on that second extraction.
-- The status race that revision 2 closed, and revision 3 keeps closed
+- The status race that revision 2 closed, and revisions 3 and 4 keep closed
   (Quilotoa-RTX design review, row 29), can't be shown in zero-delay
   simulation, and the sign-off bench may not reach inside the design. A race
   model outside sign-off (``make eco2-race-case``, in CI) forces the
   synchronized reset and deposits the status register. It covers one timing
   of the race, in which the status register sees the core reset one edge
-  before the status byte, on revision 2's ring node, which revision 3 keeps
-  but for its REV value. Revision 1 fails it and revision 2 passes.
-- The reset edge cases of revision 3's bench run in zero-delay simulation. A
-  reset that falls within the recovery or removal time of ``clk`` is not
-  simulated, and only sign-off's recovery and removal checks cover it.
+  before the status byte, on revision 2's ring node, which revisions 3 and 4
+  keep but for their REV value. Revision 1 fails it and revision 2 passes.
+- The reset edge cases, which revision 3 added to the bench and revision 4's
+  bench keeps, run in zero-delay simulation. A reset that falls within the
+  recovery or removal time of ``clk`` is not simulated, and only sign-off's
+  recovery and removal checks cover it.
+- The busy-lane and drain spacing cases of revision 4's first-burst run
+  (``first_burst_busy``, ``drain_spacing``) exercise lane 0 only.
 
 Building and checking
 ---------------------
@@ -1381,21 +1405,25 @@ and testing.
 
    * - Command
      - What it does
-   * - ``make rev3-source``
-     - Revision 3's sources in ``build/quilotoa_rtx_rev3/src``: the base RTL
-       and testbench with the patches of revisions 1, 2 and 3 applied in turn
-       (``eco/``, ``eco/rev2/``, ``rev3/``)
-   * - ``make rev3-bench``
+   * - ``make rev4-source``
+     - Revision 4's sources in ``build/quilotoa_rtx_rev4/src``: the base RTL
+       and testbench with the patches of revisions 1 to 4 applied in turn
+       (``eco/``, ``eco/rev2/``, ``rev3/``, ``rev4/``)
+   * - ``make rev4-bench``
      - The lock, the design description and the twelve bench runs of
-       revision 3's testbench on its RTL (``signoff run
-       signoff/quilotoa_rtx_rev3.toml --only lock,design,bench``)
-   * - ``make rev3-bench-full``
+       revision 4's testbench on its RTL (``signoff run
+       signoff/quilotoa_rtx_rev4.toml --only lock,design,bench``)
+   * - ``make rev4-bench-full``
      - The same with coverage and mutants, then the random-start runs
    * - ``make rev3-cases``
      - Revision 3's fault tests on revision 2's RTL, where every case must
        fail, and on revision 3's, where they must pass
+   * - ``make rev4-cases``
+     - Revision 4's first-burst run on revision 3's RTL, where every
+       ``first_burst_goback`` case must fail, and on revision 4's, where the
+       run must pass
    * - ``make sweep``
-     - Revision 3's random run over 480 draws of seed, core period and ring
+     - Revision 4's random run over 480 draws of seed, core period and ring
        clock phase (80 seeds at 1.176 and 1.052 ns, 40 at eight other
        periods), outside CI (``make sweep-ci``: a few drawn ring phases at
        both signed-off periods, in CI)
@@ -1406,34 +1434,35 @@ and testing.
    * - ``make eco2-race-case``
      - Revision 2's bench with the status race model, which must fail on
        revision 1's RTL and pass on revision 2's
-   * - ``make rev3-place``
-     - Revision 3's synthesis, floorplan, power grid, scan swap, global
+   * - ``make rev4-place``
+     - Revision 4's synthesis, floorplan, power grid, scan swap, global
        placement, scan stitch, resize and detailed placement
-   * - ``make rev3-equivalence``, ``make rev3-early``, ``make
-       rev3-floorplan-check``
+   * - ``make rev4-equivalence``, ``make rev4-early``, ``make
+       rev4-floorplan-check``
      - Equivalence of the placed netlist with the RTL, ``signoff run
        --early`` on the placed DEF, and the floorplan, pin plan and scan
        checks after bad cases that must fail
-   * - ``make rev3 rev3-gds rev3-views``
+   * - ``make rev4 rev4-gds rev4-views``
      - Clock tree with the scan chains ordered by leaf, routing, ECO, fill,
        final database, GDS and the hand-off views (LEF, Liberty per corner
-       and mode, netlist, SPEF, SDC) of revision 3
-   * - ``make rev3-signoff``
-     - The whole sign-off run of revision 3, sign-off's power and ir on the
-       sustained workload (``make rev3-ir-signoff-sustained``), then ``make
-       rev3-checks``
-   * - ``make rev3-checks``
-     - The project's checks on revision 3's database, the ``scan_en`` report
-       and ``make rev3-cases`` among them, with ``check-utilization`` last,
-       which fails (see Outline)
-   * - ``make rev3-ports``, ``make rev3-paths``
+       and mode, netlist, SPEF, SDC) of revision 4. ``make rev4-build`` runs
+       the three in one make.
+   * - ``make rev4-signoff``
+     - The whole sign-off run of revision 4, sign-off's power and ir on the
+       sustained workload (``make rev4-ir-signoff-sustained``), then ``make
+       rev4-checks``
+   * - ``make rev4-checks``
+     - The project's checks on revision 4's database, the ``scan_en``
+       report, ``make rev3-cases`` and ``make rev4-cases`` among them, with
+       ``check-utilization`` last, which fails (see Outline)
+   * - ``make rev4-ports``, ``make rev4-paths``
      - The clock arrival at the port registers and the port paths, and the
-       worst path of each class, of revision 3
+       worst path of each class, of revision 4
    * - ``make grade-source``
-     - The grade's sources: revision 3's, with the grade's clock period and
+     - The grade's sources: revision 4's, with the grade's clock period and
        constraints (``grade/``)
    * - ``make grade-bench``
-     - The lock, the design description and the bench runs of revision 3 at
+     - The lock, the design description and the bench runs of revision 4 at
        the grade's clock period
    * - ``make grade-place``, ``make grade-equivalence``, ``make
        grade-early``, ``make grade-floorplan-check``
@@ -1441,7 +1470,8 @@ and testing.
        netlist, its early sign-off and its floorplan checks
    * - ``make grade grade-gds grade-views``
      - The grade through routing to its final database, GDS and hand-off
-       views, in ``build/quilotoa_rtx_950``
+       views, in ``build/quilotoa_rtx_950``. ``make grade-build`` runs the
+       three in one make.
    * - ``make grade-signoff``
      - The whole sign-off run of the grade, its sustained workload and
        ``make grade-checks``
@@ -1453,16 +1483,17 @@ and testing.
      - The clock arrival at the port registers and the port paths, and the
        worst path of each class, of the grade
    * - ``make signoff``
-     - Revision 3 and the grade, each built to its final database, GDS and
+     - Revision 4 and the grade, each built to its final database, GDS and
        views, then their two whole runs side by side, each followed by its
        sustained workload and its project checks. ``SIGNOFF_OPTIONS=--release``
        makes both whole runs release runs. ``check-utilization`` fails both
        parts (see Outline), so the target ends in an error once every other
        check has run
    * - ``make handoff``
-     - The hand-off package of revision 3's signed-off database, with a
+     - The hand-off package of revision 4's signed-off database in
+       ``build/quilotoa_rtx_rev4/handoff/`` (``make handoff-rev4``), with a
        manifest of sums, refused when a view is missing or from another
-       database (``make handoff-cases`` shows the refusals on revision 3's
+       database (``make handoff-cases`` shows the refusals on revision 4's
        build); ``make handoff-950`` packages the grade in the same way
    * - ``make check-cases``
      - Each project check on its bad case, which it must fail
@@ -1477,44 +1508,51 @@ and testing.
    * - ``make model``
      - The Murphi models of the protocol (outside CI)
    * - ``make ci``
-     - Revision 3's bench with coverage and mutants, its placement,
-       equivalence, early sign-off and floorplan checks, and its fault cases
+     - Revision 4's bench with coverage and mutants, its placement,
+       equivalence, early sign-off and floorplan checks, and the fault cases
+       of revisions 3 and 4
    * - ``.ci/run``
      - What CI runs on every landing, which adds the status race case, the
        order cases, the bench script cases, the drawn ring phases, and the
        grade's placement, early sign-off and floorplan checks
 
-The base (revision 0) and the metal changes of revisions 1 and 2, with their
-targets in ``eco/`` and ``eco/rev2/``, are outside ``make signoff`` and CI,
-and they ran last at commit 64246d7 (release 1.6). ``build/`` holds every
-output and is never committed.
+The base (revision 0) and the metal changes of revisions 1 and 2 are outside
+``make signoff`` and CI. The rules of the two metal changes
+(``eco/metal.mk``, ``eco/rev2/metal.mk`` and ``tools/eco.mk``) are included
+by no make file, and the base and revisions 1 and 2 rebuild at commit 64246d7
+(release 1.6), where the Makefile includes them. Revision 3's layout,
+sign-off and hand-off rebuild at commit 3dde572 (release 1.7). The tree keeps
+revision 3's patched sources (``make rev3-source``), on which revision 4 and
+``make rev3-cases`` are written. ``build/`` holds every output and is never
+committed.
 
 Documents and pictures
 ----------------------
 
 - The Quilotoa-RTX specification (``doc/spec.rst``) gives the floorplan, the
   spare cells, clocking, budgets, the RTL freeze, the 950 MHz grade, how
-  revision 3 is built and the procedure for a metal-only change.
+  revisions 3 and 4 are built and the procedure for a metal-only change.
 - The Quilotoa-RTX interface (``doc/interface.rst``) gives the ports, record
   formats, slot rules, the ring frame, registers and counters, and what
-  revisions 1 to 3 change.
+  revisions 1 to 4 change.
 - The Quilotoa-RTX design review (``doc/design_review.rst``) holds the review
   table, each finding with its fix and the test or run that covers it.
 - The pin plan's tables (``doc/pin_plan.rst``) are generated from
   ``flow/pin_plan.tsv`` by ``make pin-table`` and included under Pins.
 - The Quilotoa-RTX testbench (``tb/README.rst``) describes the bench,
-  revision 3's tests and the known weaknesses.
+  revision 4's tests and the known weaknesses.
 - ``runs/`` holds the table of runs and a record of each run that decided
   something. The release record (``runs/releases.rst``) gives every release
   from 1.0 on with its commit, its runs, its verdicts and what changed.
-- ``rev3/`` holds revision 3's RTL and testbench patches, its list of bench
-  runs and its make includes. ``eco/`` and ``eco/rev2/`` hold the patches of
-  revisions 1 and 2, which revision 3's sources apply first, and the scripts
-  of the metal changes.
+- ``rev4/`` holds revision 4's RTL and testbench patches and its make
+  includes. ``rev3/`` holds revision 3's patches, the list of bench runs that
+  both revisions use and revision 3's make includes. ``eco/`` and
+  ``eco/rev2/`` hold the patches of revisions 1 and 2, which the sources of
+  revisions 3 and 4 apply first, and the scripts of the metal changes.
 - ``grade/`` holds the 950 MHz grade's constraint patch, its source script,
   its layout settings and its make include.
 - ``tools/`` names the tools, their versions and which one runs each step.
 
-The routed layout pictures ``doc/quilotoa_rtx.png`` (revision 3) and
+The routed layout pictures ``doc/quilotoa_rtx.png`` (revision 4) and
 ``doc/quilotoa_rtx_950.png`` (the grade) are drawn from the layouts by
-``make rev3-picture`` and ``make grade-picture``.
+``make rev4-picture`` and ``make grade-picture``.
