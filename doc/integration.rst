@@ -387,14 +387,17 @@ its domain.
        clearing sweep ends
      - Unaffected
    * - ``burst_valid``, ``window_valid``
-     - Low from the first ``clk`` edge, and until the clearing sweep ends
+     - Low from the first ``clk`` edge, and until the clearing sweep ends. A
+       burst or window update can still be taken at that first edge.
      - Unaffected, records and bursts keep flowing
    * - ``burst_data``, ``window_data``
      - Not reset, and they can change while their valid is low
      - Unaffected
    * - ``nack_*``, ``trim_*``, ``burst_ready``, ``window_ready`` inputs
-     - Ignored, because the readies are low and nothing is sent. A record
-       offered at the first ``clk`` edge is not taken.
+     - Ignored, because the readies are low and nothing is sent, except that
+       ``burst_ready`` and ``window_ready`` still take a burst or window update
+       offered at the first ``clk`` edge. A record offered at that edge is not
+       taken.
      - Taken as usual
    * - ``ring_out_valid``, ``ring_out_data``
      - Frames keep passing, and core accesses return status 1 (core not

@@ -367,7 +367,7 @@ Addr  Name        Type  Contents
 ====  ==========  ====  ======================================================
 0x00  ID          RO    0x51525458
 0x01  STATUS      RO    bit 0 core ready, bit 1 core access pending,
-                        bit 2 core access dropped (revisions 1 to 3)
+                        bit 2 core access dropped (revisions 1 to 4)
 0x02  REV         RO    bits 7:0 revision (revisions 1 to 4)
 0x04  CMD_BASE    RW    bits 23:0 base for an open command
 0x05  CMD_NEXT    RW    bits 23:0 next PSN for an open command
@@ -455,7 +455,7 @@ reaches the two toggles of an idle handshake on different edges sets no bit.
 
    * - Case
      - Revision 1
-     - Revisions 2 and 3
+     - Revisions 2 to 4
    * - Core reset arrives on the status byte's edge
      - Byte 0 and never launched, bit 2 clear (the race)
      - Byte and launch agree: not ready, or done and bit 2 set
@@ -548,8 +548,11 @@ synchronized core reset clears ``nack_ready`` and ``trim_ready`` as it
 asserts, so they are low at every rising edge of ``clk`` at which the core is
 in reset, and no record is taken there. They stay low until the clearing
 sweep ends. ``burst_valid`` and ``window_valid`` are low from the first rising
-edge of ``clk`` after ``rst_n`` falls until the sweep ends. From the first rising edge of ``ring_clk`` after ``ring_rst_n`` falls
-until it rises, ``ring_out_valid`` is low and ring input is ignored.
+edge of ``clk`` after ``rst_n`` falls until the sweep ends. That first edge can
+still carry a transfer: a burst or window update offered with its ready high
+there is taken, because the output registers take the synchronized reset at
+that edge. From the first rising edge of ``ring_clk`` after ``ring_rst_n``
+falls until it rises, ``ring_out_valid`` is low and ring input is ignored.
 ``burst_data`` and ``window_data`` are not reset, so they are unknown until
 their first record and carry meaning only while their valid is high.
 Each reset pin must stay low for at least two cycles of its own clock. The
@@ -564,7 +567,7 @@ as they are, and clears the ring's own registers. A reset of the core alone
 leaves CMD_BASE, CMD_NEXT and the last snapshot in the ring, and core
 accesses return status 1 until the core's sweep ends.
 
-In revisions 1 to 3 a reset of the core alone sets STATUS bit 2 when it
+In revisions 1 to 4 a reset of the core alone sets STATUS bit 2 when it
 drops an access, and a reset of the core with no access pending leaves the
 bit as it is (in revision 1, only if the reset reaches both toggles on one
 edge). A ring reset clears the bit, also when it meets a drop or a reset of the
@@ -576,27 +579,27 @@ A snapshot whose acknowledge reaches the ring on the edge at which a core
 reset clears the handshake is taken as complete. In revisions 0 and 1 its
 counters may have been read during the reset, because the core's snapshot
 register reloads while the core is in reset, so take the snapshot again after
-a core reset. Revisions 2 and 3 keep that register shut in reset, so the copy
-holds the counts taken at the SNAP, before the reset. In revisions 2 and 3 the snapshot
-register is unknown after power-up until the first SNAP completes, and COUNT0
-to COUNT7 read 0 until then, as the ring reset leaves them.
+a core reset. Revisions 2 to 4 keep that register shut in reset, so the copy
+holds the counts taken at the SNAP, before the reset. In revisions 2 to 4 the
+snapshot register is unknown after power-up until the first SNAP completes,
+and COUNT0 to COUNT7 read 0 until then, as the ring reset leaves them.
 
 Where requests meet
 -------------------
 
 The order of outcomes where two requests meet on one resource:
 
-- A drop and a STATUS read in the same ``ring_clk`` cycle (revisions 1 to 3):
+- A drop and a STATUS read in the same ``ring_clk`` cycle (revisions 1 to 4):
   the read returns bit 2 set and clears it, so the drop is reported once. A
   drop found one cycle after the read's data byte 0 sets the bit for the next
   read.
-- A ring reset and a drop (revisions 1 to 3): the ring reset wins, and bit 2
+- A ring reset and a drop (revisions 1 to 4): the ring reset wins, and bit 2
   is clear after it, whichever reset is released first.
 - A core reset and a write's status byte on one ``ring_clk`` edge (revisions
-  2 and 3): the byte and the launch take the registered ready, so the write is
+  2 to 4): the byte and the launch take the registered ready, so the write is
   answered 1, or answered 0 and then either completes or sets bit 2.
-- A snapshot's acknowledge and a core reset's clearing edge (revisions 2 and 3): the
-  copy is taken and holds the counts from before the reset.
+- A snapshot's acknowledge and a core reset's clearing edge (revisions 2 to
+  4): the copy is taken and holds the counts from before the reset.
 - Back-to-back records of one stream on one slot are applied in acceptance
   order. The second sees the first's result.
 - A drain and a record on one slot are applied in the order they were issued.

@@ -426,20 +426,22 @@ dropped, and so is a snapshot in flight.
        handshake end cleared
      - Ring registers cleared, ``ring_out_valid`` low, ring input ignored
 
-No port accepts a transfer while the logic behind it is in reset. The input
-readies stay low from ``rst_n`` low until every lane's clearing sweep has
-ended, 256 cycles after the synchronized core reset releases, and the output
-valids stay low over the same time. The ring node ignores ring input until its
-synchronized reset releases. In simulation that is after the second rising
-edge of ``ring_clk`` following the rise of ``ring_rst_n``, so the first byte
-it takes is the one sampled at the third edge. A ring master must allow one
+No input port accepts a transfer while the logic behind it is in reset. The
+input readies stay low from ``rst_n`` low until every lane's clearing sweep
+has ended, 256 cycles after the synchronized core reset releases. The output
+valids are low from the first ``clk`` edge after ``rst_n`` falls until the
+sweep ends, so a burst or window update can still be taken at that edge. The
+ring node ignores ring input until its synchronized reset releases. In
+simulation that is after the second rising edge of ``ring_clk`` following the
+rise of ``ring_rst_n``, so the first byte it takes is the one sampled at the
+third edge. A ring master must allow one
 edge more for the synchronizer on silicon.
 
 Clock gates are the kit's ICG cells behind the clock-gate wrapper. The wrapper
 ORs the synchronized reset into the enable, so a gated register that has a
-reset still sees it. Revisions 2 and 3 keep the core's snapshot gate shut in reset
-instead, because the snapshot register has no reset and must keep the counts
-of a SNAP that a core reset overtakes.
+reset still sees it. Revisions 2 to 4 keep the core's snapshot gate shut in
+reset instead, because the snapshot register has no reset and must keep the
+counts of a SNAP that a core reset overtakes.
 
 Memories
 --------
