@@ -27,7 +27,10 @@ fails both parts, a listed miss. ``make signoff`` took 61 minutes, and the
 final DEFs (sha256 6ef940b428a0 and cf4c6aca0be8) are those of
 ``signoff_rev4`` and ``signoff_950d``. When the release was recorded, the
 commits after dce12d2 changed only documents, records, comments and help
-text.
+text. Later commits corrected the reset and revision sentences of the
+documents and put the utilization miss in ``signoff/pending`` under a key
+without a colon, which the sign-off command leaves to the project's checks.
+No run was made for them beyond CI.
 
 Release 1.7
 -----------
