@@ -60,11 +60,15 @@ endif
 # A stage's inputs are listed with their sha256 sums and the tool versions in
 # a stamp beside its outputs. The stamp is rewritten only when that text
 # changes, so a stage is redone when the content of an input changes and not
-# when a file is merely touched.
+# when a file is merely touched. The new text goes to a file of its own
+# for each make, so that makes running side by side (as in continuous
+# integration) never read one another's half-written text, and the stamp is
+# replaced in one rename.
 define content_stamp
 	@mkdir -p $(dir $@)
-	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(1); } > $@.new || { rm -f $@.new; exit 1; }
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+	@new=$$(mktemp $@.new.XXXXXX) || exit 1; \
+	{ echo "$(TOOL_VERSIONS)"; sha256sum $(1); } > $$new || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@ && echo "stamp: $(notdir $@) changed"; fi
 endef
 
 $(BUILD_DIR)/synth.inputs: FORCE
